@@ -1,0 +1,220 @@
+Interface
+=========
+
+This note gives what Threadfin-ILKN shows at its ports and registers, in enough
+detail to verify the block from it. The framing rules that the lanes check are in
+the plan (doc/plan.rst, "Lane framing"). Times are at the pins. Every register
+and counter is in core_clk unless a table says otherwise.
+
+Top ports (ilkn_rx)
+-------------------
+
+=========================  =====  ============  ==================================================
+port                       dir    clock         meaning
+=========================  =====  ============  ==================================================
+rx_clk[23:0]               in     own           recovered clock of lane L (bit L)
+serdes_data[767:0]         in     rx_clk[L]     lane L word in bits 32L+31:32L
+serdes_lock[23:0]          out    rx_clk[L]     lane L has block lock
+serdes_relock[23:0]        out    rx_clk[L]     one-cycle request to the SerDes to relock lane L
+core_clk                   in     own           1.2 GHz core clock
+egress_valid               out    core_clk      egress_data, egress_ctrl and egress_mask carry a phase of a row
+egress_data[511:0]         out    core_clk      word slot j in bits 64j+63:64j
+egress_ctrl[7:0]           out    core_clk      slot j holds a control word
+egress_mask[7:0]           out    core_clk      slot j's lane is enabled
+egress_aligned             out    core_clk      the enabled lanes are aligned
+reg_clk                    in     own           register port clock
+cfg_req                    in     reg_clk       request, four-phase
+cfg_write                  in     reg_clk       1 for a write
+cfg_addr[11:0]             in     reg_clk       word address
+cfg_wdata[31:0]            in     reg_clk       write data
+cfg_ack                    out    reg_clk       acknowledge, four-phase
+cfg_rdata[31:0]            out    reg_clk       read data, valid while cfg_ack is high
+core_rst_n                 in     async         core domain reset, active low
+rx_rst_n                   in     async         reset of every lane's rx domain, active low
+reg_rst_n                  in     async         register port reset, active low
+scan_clk                   in     own           scan shift clock
+scan_en                    in     static        scan shift enable
+test_mode                  in     static        selects scan_clk for every clock
+scan_in[59:0]              in     scan_clk      chain inputs
+scan_out[59:0]             out    scan_clk      chain outputs
+=========================  =====  ============  ==================================================
+
+Scan chains 0 to 11 are the top's own. Chain 12 + 12g + c is chain c of
+partition u_group_g. In functional mode scan_out is 0.
+
+Bit order of serdes_data
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With CONTROL.BIT_ORDER at its reset value 0, bit 31 of a lane's word is the
+first bit received in time and bit 0 the last, so the line's bit stream is
+word n bit 31, ..., word n bit 0, word n+1 bit 31, and so on. With BIT_ORDER at 1,
+bit 0 is the first received. The SerDes owner must state which order it
+delivers. The register allows either without a change of the layout.
+
+Partition ports (ilkn_lane_group)
+---------------------------------
+
+=========================  =====  ============  ==================================================
+port                       dir    clock         meaning
+=========================  =====  ============  ==================================================
+rx_clk[5:0]                in     own           lane clocks, lane index i = L - 6g
+serdes_data[191:0]         in     rx_clk[i]     as at the top
+serdes_lock[5:0]           out    rx_clk[i]     as at the top
+serdes_relock[5:0]         out    rx_clk[i]     as at the top
+core_clk                   in     own           core clock (scan_clk in shift mode)
+core_reset                 in     core_clk      core reset, active high, registered at the top
+rx_rst_n                   in     async         raw rx reset, synchronized per lane
+lane_valid[5:0]            out    core_clk      lane i delivers a word this cycle
+lane_data[383:0]           out    core_clk      lane i word in bits 64i+63:64i
+lane_ctrl[5:0]             out    core_clk      the word is a control word
+lane_sync[5:0]             out    core_clk      the word is the lane's sync word
+lane_enable[5:0]           out    core_clk      LANE_ENABLE of the group
+lane_up[5:0]               out    core_clk      lane i has meta-frame lock
+csr_sel                    in     core_clk      one-cycle request
+csr_write                  in     core_clk      1 for a write
+csr_addr[7:0]              in     core_clk      group register address
+csr_wdata[31:0]            in     core_clk      write data
+csr_rdata[31:0]            out    core_clk      read data, valid with csr_ack, else 0
+csr_ack                    out    core_clk      one-cycle acknowledge
+scan_en                    in     static        scan shift enable
+test_mode                  in     static        test mode
+scan_in[11:0]              in     core_clk      chain inputs (scan_clk in shift mode)
+scan_out[11:0]             out    core_clk      chain outputs, 0 in functional mode
+=========================  =====  ============  ==================================================
+
+Lane words
+~~~~~~~~~~
+
+lane_valid[i] is high for one cycle for each word, and never in two
+consecutive cycles of the same lane. A word's lane_data, lane_ctrl and lane_sync
+are valid only with lane_valid, and are 0 otherwise. The first word that a lane
+delivers after gaining meta-frame lock is a sync word. The top must take every
+word; there is no back-pressure. lane_valid is 0 while core_reset is high, while
+the lane is disabled and while its rx side is in reset.
+
+Register bus of a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+csr_sel is high for exactly one cycle per request, with csr_write, csr_addr and
+csr_wdata valid in that cycle. The partition answers with csr_ack high for
+exactly one cycle, two to four cycles after csr_sel, with csr_rdata valid in
+that cycle (0 for a write). The top issues no request before the acknowledge of
+the previous one. While core_reset is high csr_ack stays 0, and the top holds
+requests back.
+
+Register port
+-------------
+
+The port is a four-phase handshake in reg_clk.
+
+1. The master sets cfg_write, cfg_addr and cfg_wdata and raises cfg_req. They
+   stay stable until cfg_ack is high.
+2. The block performs the access and raises cfg_ack. For a read, cfg_rdata
+   holds the data while cfg_ack is high. For a write it is 0.
+3. The master lowers cfg_req.
+4. The block lowers cfg_ack. cfg_rdata returns to 0. A new request may start
+   once cfg_ack is low.
+
+An access takes at most 40 reg_clk cycles from cfg_req to cfg_ack. Addresses are
+word addresses. An address that no register uses reads 0, and a write to it is
+acknowledged and has no effect.
+
+======================  ======================================================
+cfg_addr                target
+======================  ======================================================
+0x000 to 0x0FF          top registers
+0x400 + 0x100g + a      register a of partition u_group_g (g = 0 to 3)
+======================  ======================================================
+
+Top registers
+~~~~~~~~~~~~~
+
+======  ==============  ====  ===========  ==========================================
+addr    name            type  reset        meaning
+======  ==============  ====  ===========  ==========================================
+0x000   ID              RO    0x494C4B4E   constant
+0x001   ALIGN_STATUS    RO    0            bit 0 aligned (egress_aligned)
+0x002   LANES_UP        RO    0            bit L: lane L has meta-frame lock
+0x003   LANES_ENABLED   RO    0xFFFFFF     bit L: lane L is enabled
+0x004   ALIGN_ERRORS    RC    0            alignment errors, 16 bits
+0x005   ALIGN_COUNT     RC    0            times egress_aligned has risen, 16 bits
+0x006   SCRATCH         RW    0            32 bits, no effect
+======  ==============  ====  ===========  ==========================================
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Lane i of partition g is lane L = 6g + i.
+
+============  ==============  ====  ===========  ==========================================
+addr          name            type  reset        meaning
+============  ==============  ====  ===========  ==========================================
+0x00          LANE_ENABLE     RW    0x3F         bit i enables lane i
+0x01          MF_LENGTH       RW    2048         meta-frame length in words, bits 13:0
+0x02          CONTROL         RW    0            bit 0 BIT_ORDER
+0x03          STATUS          RO    0            bits 5:0 block lock, 13:8 meta-frame lock, 21:16 rx side in reset
+0x04          DIAG_STATUS     RO    0            bits 2i+1:2i the status bits 33:32 of lane i's last diagnostic word
+0x10 + 8i     BLOCK_ERRORS    RC    0            invalid sync headers while block-locked
+0x11 + 8i     SYNC_ERRORS     RC    0            sync word errors while frame-locked
+0x12 + 8i     SCRAM_ERRORS    RC    0            scrambler state mismatches while frame-locked
+0x13 + 8i     CRC_ERRORS      RC    0            diagnostic CRC32 mismatches while frame-locked
+0x14 + 8i     LOCK_LOSSES     RC    0            losses of block lock or of meta-frame lock
+============  ==============  ====  ===========  ==========================================
+
+RC counters are 16 bits wide and stop at 0xFFFF. A write of any value clears
+one. A write to MF_LENGTH outside 128 to 8192 leaves it unchanged. The lanes of
+all four partitions must be given the same MF_LENGTH to align. The status bits
+read in core_clk, through synchronizers, so they lag the lane by up to four
+core cycles.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A counter that is cleared in the same cycle as an event reads 1 afterwards.
+  The clear acts first and the event is counted.
+- A read of a counter in the cycle of an event returns the value before the
+  event.
+- A write to LANE_ENABLE, whatever its value, enters hunting if the enable mask
+  changes. The lanes that it disables are held in reset from the rx_clk edge
+  after the enable reaches them, and stop delivering words at once. A write
+  that leaves the mask unchanged has no effect on alignment.
+- A write to MF_LENGTH takes effect at the next position 0 of each lane, and a
+  lane in frame lock whose sync words then fall elsewhere loses its lock by the
+  normal rules.
+- Only one access is in flight. The order between register accesses and
+  events is the order in core_clk.
+
+Resets
+------
+
+Each reset is asynchronous at its port and released synchronously in its own
+domain. No port takes a transfer while the logic behind it is in reset.
+
+==========  =========================================================================================  ============
+reset       effect when applied alone                                                                  minimum low
+==========  =========================================================================================  ============
+rx_rst_n    every lane's rx side restarts: block lock, frame lock, descrambler and the elastic         20 ns
+            buffer's write pointer clear, and serdes_lock falls. The core side sees the lanes empty
+            and not up, the aligner hunts, and the counters keep their values and count nothing
+            for the reset itself. Registers keep their values.
+core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         14 ns
+            egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their
+            lock; the elastic buffers' read sides drain and discard without moving a pointer
+            backwards. A register request waits until the core is out of reset.
+reg_rst_n   the register port's reg_clk side clears and cfg_ack falls. An access that the core had     80 ns
+            performed stays done; one that it had not yet seen is dropped.
+==========  =========================================================================================  ============
+
+A lane that is disabled is held in rx reset, as for rx_rst_n, and its counters
+hold. A request raised in the first cycle after a reset ends is served once
+both the reg_clk and core_clk sides are out of reset.
+
+Test mode
+---------
+
+In test mode (test_mode = 1) every clock of the block, lane clocks and reg_clk
+included, is taken from scan_clk through the core_clk mux, every reset
+synchronizer output is held inactive, and scan_en = 1 shifts the chains on the
+rising edge of scan_clk. Chains are at most 500 flops long. SDFH scan flops have
+only an inverted output, so each chain inverts data an odd or even number of
+times, as the integration netlist states.

@@ -3,7 +3,7 @@ Interface
 
 This note gives what Threadfin-ILKN shows at its ports and registers, in enough
 detail to verify the block from it. The framing rules that the lanes check are in
-the plan (doc/plan.rst, "Lane framing"). Times are at the pins. Every register
+the plan ("Lane framing"). Times are at the pins. Every register
 and counter is in core_clk unless a table says otherwise.
 
 Top ports (ilkn_rx)
@@ -49,7 +49,12 @@ With CONTROL.BIT_ORDER at its reset value 0, bit 31 of a lane's word is the
 first bit received in time and bit 0 the last, so the line's bit stream is
 word n bit 31, ..., word n bit 0, word n+1 bit 31, and so on. With BIT_ORDER at 1,
 bit 0 is the first received. The SerDes owner must state which order it
-delivers. The register allows either without a change of the layout.
+delivers. The register allows either without a change of the layout. It sets
+the order for the six lanes of its partition, and a change while traffic runs
+costs those lanes their block lock.
+
+All lanes of the link run from one transmitter clock, so they share one rate
+within the +/-100 ppm of the SerDes.
 
 Partition ports (ilkn_lane_group)
 ---------------------------------
@@ -199,8 +204,10 @@ rx_rst_n    every lane's rx side restarts: block lock, frame lock, descrambler a
             for the reset itself. Registers keep their values.
 core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         14 ns
             egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their
-            lock; the elastic buffers' read sides drain and discard without moving a pointer
-            backwards. A register request waits until the core is out of reset.
+            lock unless the reset values of LANE_ENABLE or MF_LENGTH change their setting. The
+            elastic buffers' read sides drain and discard without moving a pointer backwards.
+            A register request waits until the core is out of reset, and one that the reset
+            caught is served again after it.
 reg_rst_n   the register port's reg_clk side clears and cfg_ack falls. An access that the core had     80 ns
             performed stays done; one that it had not yet seen is dropped.
 ==========  =========================================================================================  ============

@@ -6,7 +6,20 @@ recovered by its SerDes at 32 bits per rx_clk, block-locked, descrambled and
 checked per meta-frame, and passed into core_clk through a four-entry elastic
 buffer. The top deskews the enabled lanes in SRAM FIFOs, aligns them on the
 sync word and sends the stream north as 8 words of 64 bits per valid core
-cycle. The ports and registers are in doc/interface.rst.
+cycle. The ports, registers and reset effects are specified in the Interface
+note. This plan is the specification of what lies behind them, with the
+floorplan, clocking and budgets that the layout is built to.
+
+The block has two levels. The partition ``ilkn_lane_group`` holds six lanes
+(``LANES_PER_GROUP``) and is placed four times as ``u_group_0`` to
+``u_group_3``, west to east. Lane L is lane L - 6g of partition g. The top
+``ilkn_rx`` holds the deskew FIFOs, the aligner, the egress and the register
+port.
+
+Per lane, in its rx_clk domain, the serdes word is registered at the pins,
+cut into blocks by the gearbox, block-locked, descrambled and checked per
+meta-frame, and written into the elastic buffer. The buffer is read in
+core_clk and the words go north to the top.
 
 Lane framing
 ------------
@@ -115,6 +128,54 @@ CRC field (bits 31:0 of position L-1) count as zeros. A mismatch while
 frame-locked is a CRC_ERRORS event. The status bits 33:32 of every diagnostic
 word received while frame-locked go to DIAG_STATUS.
 
+Elastic buffer
+--------------
+
+Each lane crosses from its rx_clk into core_clk through a buffer of four
+entries of 66 bits (word, control flag, sync flag). The write side is in
+rx_clk and the read side in core_clk. Each side keeps a 3-bit Gray pointer and
+sees the other side's pointer through a two-stage synchronizer.
+
+- The write side writes one entry for every word that the lane passes on. It
+  cannot wait, because the line does not stop.
+- The read side reads when the buffer holds a word and it did not read in the
+  previous core cycle. The word goes onto ``lane_data``, ``lane_ctrl`` and
+  ``lane_sync`` with ``lane_valid`` in the cycle after the read.
+- The pointers are reset only by the lane's rx reset. See "Resets" below.
+
+Rates
+~~~~~
+
+The line runs at 25.78125 Gb/s, so rx_clk is 805.664 MHz and the gearbox
+gives 805.664 MHz x 32/67 = 384.795 M words/s. At +100 ppm that is
+384.833 M words/s, one word every 2,598.5 ps. The read side can take one word
+in two core cycles, which is 600 M words/s, so the buffer never fills over
+time at any offset within +/-100 ppm. The offset only moves the rx_clk period
+between 1,241.1 and 1,241.3 ps, which changes none of the counts below.
+
+Occupancy
+~~~~~~~~~
+
+The worst occupancy is set by the time an entry stays counted on the write
+side. We count it from the rx_clk edge that writes the entry:
+
+=====================================================  ==========  ==========
+step                                                   time (ps)   total (ps)
+=====================================================  ==========  ==========
+write pointer to the first core stage (max delay)      600         600
+two core_clk stages, capture edge included             1,667       2,267
+read registered, and one cycle of the one-in-two rule  1,667       3,933
+read pointer to the first rx stage (max delay)         600         4,533
+two rx_clk stages, capture edge included               2,482       7,015
+=====================================================  ==========  ==========
+
+A block is ready at most every second rx_clk cycle, so writes are at least
+2,482 ps apart. In 7,015 ps the write side makes the counted write and at most
+two more, so the worst occupancy is 3 of the 4 entries. The next write comes
+at 7,446 ps, 431 ps after the first entry is freed. This margin rests on the
+600 ps bound of both Gray buses, which is why that bound is a constraint and
+not only a goal.
+
 Deskew and alignment
 --------------------
 
@@ -136,6 +197,99 @@ sync flags of every word in flops.
   counts in ALIGN_ERRORS, lowers egress_aligned and starts hunting.
 - At least one lane must be enabled for the lanes to align.
 
+Lane-to-SRAM map and phases
+---------------------------
+
+Each of the twelve SRAMs (fakeregfile_64x64, 1R1W, one clock pin for each
+port) holds the FIFOs of two lanes, 32 words each, with the lane as the top
+address bit (``lane_bank``). Lane 8p + j leaves in phase p, word slot j, and
+the two lanes of an SRAM always leave in different phases. Each SRAM is then
+read at most once a cycle, and each word slot chooses between exactly two
+SRAMs.
+
+=====  ======  ======  ========  =======
+SRAM   lane a  lane b  phases    cluster
+=====  ======  ======  ========  =======
+0      0       8       0, 1      1
+1      1       9       0, 1      1
+2      2       10      0, 1      1
+3      3       11      0, 1      1
+4      4       16      0, 2      2
+5      5       17      0, 2      2
+6      6       18      0, 2      2
+7      7       19      0, 2      2
+8      12      20      1, 2      3
+9      13      21      1, 2      3
+10     14      22      1, 2      3
+11     15      23      1, 2      3
+=====  ======  ======  ========  =======
+
+Word slot j reads these SRAMs in the three phases:
+
+==========  ========  ========  ========
+slot j      phase 0   phase 1   phase 2
+==========  ========  ========  ========
+0 to 3      j         j         j + 4
+4 to 7      j         j + 4     j + 4
+==========  ========  ========  ========
+
+Writes
+~~~~~~
+
+The write port of an SRAM alternates between its two lanes. Lane a writes on
+even core cycles and lane b on odd ones, counted from the end of the core
+reset. A word from the elastic buffer waits in a one-word staging register of
+its lane until the lane's slot. It waits at most one cycle, and the next word
+of the lane comes two cycles later at the earliest, so one register is
+enough. The control and sync flags of the word are written into flops beside
+the SRAM (24 x 32 x 2 flops in all), at the same address and in the same
+cycle.
+
+Reads
+~~~~~
+
+When the aligner starts a row in cycle d, the read enables and addresses
+registered beside the SRAMs read the phase 0 lanes at the clock edge that
+ends cycle d, the phase 1 lanes one cycle later and the phase 2 lanes two
+cycles later. Read data (218 ps after the read clock) passes the slot mux into
+the egress registers, so phase p of the row is on the egress in cycle
+d + 2 + p. A slot counts as free for the write side only after its own
+phase's read, through a copy of the lane's read pointer delayed by p cycles.
+Without that delay a phase 1 or phase 2 lane could write the address of a
+read still pending.
+
+FIFO depth
+~~~~~~~~~~
+
+The lanes may arrive with up to 28 blocks of skew. The early lane must hold
+its sync word, the words behind it and the spread of the pipeline until the
+late lane's sync word is at the head of its own FIFO and the rows start.
+
+======================================================  ========  =========
+spread between lanes, beyond the skew at the pins       ps        words
+======================================================  ========  =========
+gearbox, block ready within a 32-bit word               1,241     0.48
+elastic buffer synchronizer, one core cycle             833       0.32
+one-in-two read rule                                    833       0.32
+SRAM write slot (even or odd cycle)                     833       0.32
+row spacing, one row in three cycles                    2,500     0.96
+phase-delayed free slot, phase 2                        1,667     0.64
+total                                                   7,906     3.04
+======================================================  ========  =========
+
+Words are counted at the fastest rate, 2,598.5 ps a word. The early lane
+then holds 1 sync word + 28 words + about 3 words = 32 words, which is the
+depth. The count is on the safe side, because the two words after a sync
+word (positions 1 and 2) and the word before it are never written. At
+alignment the early lane holds at most 1 + 26 + 3.04 = 30.04 words, and while
+aligned at most 28 + 3.04 = 31.04. A skew beyond 28 blocks is outside the
+specification and the FIFO of the early lane may fill. While hunting this
+flushes the lane, and while aligned it is an alignment error.
+
+The worst case is the earliest lane in phase 2 (lanes 16 to 23), whose slot
+is freed last. A testbench run with 28 blocks of skew and the earliest lane
+in phase 2 must align and run with no alignment error.
+
 Egress
 ------
 
@@ -146,3 +300,402 @@ The first valid cycle after egress_aligned rises is phase 0, so the phase
 follows from counting valid cycles. A disabled lane gives a zero word with its
 egress_mask and egress_ctrl bits at 0. egress_data, egress_ctrl and egress_mask
 are 0 when egress_valid is 0.
+
+Throughput
+----------
+
+A row needs one word of every lane, so rows arrive at the word rate of one
+lane, at most 384.833 M rows/s. The egress can carry 1,200 MHz / 3 = 400 M
+rows/s, which leaves 3.8% of spare cycles. egress_valid is then high in
+3 x 384.8 / 1,200 = 96.2% of cycles, less the rows that never reach the
+egress. Of every L positions of a meta-frame the sync row is dropped and
+three framing words are removed, so valid is high in 96.2% x (L - 4) / L of
+cycles: 93.2% at L = 128, 96.0% at 2,048 and 96.2% at 8,192. Skip words that
+the transmitter adds among the payload lower it further.
+
+Sync rows are dropped in cycles between row starts, so they cost the egress
+nothing. Rows start at most once in three cycles because a row fills three
+egress cycles.
+
+The sustained workload prints ``FIGURE line_rate_pct X``. X is the number of
+payload words delivered on the egress, as a percentage of the payload words
+sent on the enabled lanes over the same window after alignment. The window
+starts with the first meta-frame whose sync row is dropped after
+egress_aligned rises, and ends with the last meta-frame that the
+transmitters complete, counted once the FIFOs have drained. Sign-off requires
+X to be 99.5 or more.
+
+Clocks, resets and modes
+------------------------
+
+=========================  ==============  ===========================================
+clock                      period          source
+=========================  ==============  ===========================================
+rx_clk_0 to rx_clk_23      1,241 ps        lane CDR, 805.664 MHz +/-100 ppm, each asynchronous
+core_clk                   833 ps          chip PLL, 1.2 GHz
+reg_clk                    5 ns            management subsystem, asynchronous
+scan_clk                   10 ns           tester, shift mode only
+=========================  ==============  ===========================================
+
+The rx_clk period is taken at +100 ppm. The 24 lanes of one link come from
+one transmitter clock, so their rx_clk frequencies are equal over time while
+their phases are unrelated. Lanes at different rates would drift apart in
+the deskew FIFOs. The ppm offset of the link against core_clk is absorbed by
+the elastic buffers and by the spare egress cycles.
+
+Modes
+~~~~~
+
+The block has two modes. In ``func`` every clock runs from its own port. In
+``shift`` (test_mode and scan_en at 1) the core_clk mux at the top selects
+scan_clk, which reaches the partitions on their core_clk pins through the
+balanced trunk. The reg_clk mux at the top and the rx_clk mux of each lane
+select that core clock. There is one scan clock root and no scan_clk pin on
+the partition. Every reset synchronizer output is forced inactive in test
+mode.
+
+Resets
+~~~~~~
+
+The three resets are asynchronous at their ports, active low, and each is
+synchronized into its own domain (asynchronous assert, synchronous release).
+Functional flops use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. A synchronous reset only acts on a clock edge, so every
+clock gate opens while its domain is in reset (enable OR reset), and the
+reset and enable synchronizers sit on the ungated branch. A minimum length
+counts ungated cycles of the slowest clock involved, and that clock must run
+for the whole length. A SerDes that stops its recovered clock during reset
+must hold rx_rst_n low for the full length after the clock starts again.
+
+The effect of each reset alone is given in the Interface note ("Resets").
+The lengths below are derived from what each reset must clear before it is
+released. Each specified length is about 16 cycles of the slowest clock
+involved, which leaves at least twice the derived need.
+
+==========  ===========  ======================================  ==========  ==========
+reset       slowest      what it must clear                      needed      specified
+==========  ===========  ======================================  ==========  ==========
+rx_rst_n    rx_clk       rx side, core-side view, read pointer   8.6 ns      20 ns
+core_rst_n  core_clk     core pipeline and register block        4.2 ns      14 ns
+reg_rst_n   reg_clk      reg side and the handshake in flight    30 ns       80 ns
+==========  ===========  ======================================  ==========  ==========
+
+rx_rst_n
+    The lane's reset synchronizer asserts at once. The gate opens and the
+    gearbox, both lock states, the descrambler, the write pointer and the
+    event toggles clear within 2 rx_clk cycles (2.5 ns). The reset state
+    reaches core_clk through a synchronizer (600 ps + 2 core cycles), and the
+    read side then clears its read pointer in one more cycle, 3.1 ns in all.
+    The cleared read pointer crosses back into rx_clk (600 ps + 2 rx_clk
+    cycles, 3.1 ns). The write side must still be in reset when it arrives,
+    so that both pointers and both synchronized copies read 0 on release.
+    The sum is 8.6 ns, or 7 rx_clk cycles.
+
+core_rst_n
+    The top's synchronizer output is registered once as ``core_reset`` (one
+    cycle) and may be registered again at the partition edge (one cycle). The
+    gates open and every core flop clears on the next edge, including the
+    aligner, the FIFO pointers and flags, the egress registers, the register
+    block and the core side of the register handshake. That is 4 cycles, plus
+    one for the core-side copies of the event toggles to follow their
+    synchronizers, 5 cycles or 4.2 ns. The elastic buffer read sides keep
+    draining and are not part of this count.
+
+reg_rst_n
+    The reg_clk flops clear within 2 reg_clk cycles (10 ns) and the request
+    level to the core falls. The core sees it after 600 ps + 2 core cycles,
+    finishes an access already started (a partition access takes at most 8
+    core cycles with its edge registers) and lowers its acknowledge, 9 ns
+    later in all. The acknowledge crosses back (600 ps + 2 reg_clk cycles,
+    10.6 ns). The reg side must still be in reset when it arrives, or it
+    would take the old acknowledge for a new one. The sum is 30 ns, or 6
+    reg_clk cycles.
+
+Resets can overlap in any order. Each domain leaves reset on its own, and a
+domain whose neighbour is still in reset waits for it as the Interface note
+states.
+
+Event counters across a lane reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event of a lane toggles a flop in rx_clk, and the group register block
+counts a change of its synchronized copy in core_clk. An rx reset returns the
+toggle to 0, which after an odd number of events is itself a change. To
+avoid counting it, the core-side copy follows the synchronized toggle without
+counting:
+
+- while the lane's rx reset, synchronized into core_clk, is asserted, and for
+  the 3 core cycles after it falls, until the synchronizers have settled;
+- while the lane is disabled, because a disabled lane is held in rx reset;
+- during core reset.
+
+No event is lost that way, because a lane in reset raises none.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from utilization, first at the planned cell counts.
+These are estimates and are derived again from the first synthesis. The
+outline joins the sign-off limits at RTL freeze.
+
+==================  ===========  ===========  ====================================
+area                cells        target       core area
+==================  ===========  ===========  ====================================
+partition           28,000       58%          about 7,000 um2 (78 x 90 um)
+top, own            15,000       52%          about 11,000 um2, with the 12 SRAMs
+die core                                      4 x 7,000 + 11,000 = 39,000 um2
+==================  ===========  ===========  ====================================
+
+A lane holds about 820 flops, so a partition holds about 5,000 SDFH flops,
+which set its area. The twelve SRAMs take 12 x 8.36 x 28 = 2,809 um2 of the
+top's 5,720 um2 of cells and macros at 52%. At 2.5:1 the core is about
+312 x 125 um. Utilization is cells, taps and macros over the core. At the
+top it is the top's own cells and the SRAMs over the core less the
+partitions' footprints.
+
+Placement
+~~~~~~~~~
+
+- The four partitions abut along the south edge, about 78 x 90 um each,
+  u_group_0 in the west. The top's own cells sit only in the north strip,
+  about 35 um high.
+- Each lane is a column about 13 um wide (78 / 6). Its rx logic lies in the
+  south part, under its own pins, and its elastic buffer and core logic in
+  the north part. The elastic buffer storage, both pointers and their
+  synchronizers sit together at the rx/core boundary of the column.
+- The SRAMs sit in three clusters of four over the partition boundaries, at
+  x about 78 (SRAMs 0 to 3), 156 (4 to 7) and 234 (8 to 11). Each SRAM's best
+  place is midway between its two lanes (lane L is at x about 13L + 6.5), and
+  the mean of these places for each cluster is 78, 156 and 234 um.
+- In each cluster two pairs of SRAMs face each other, one in MY and one in
+  R0, so that both pin edges (M4) face the logic column between them. That
+  column holds the staging registers, pointers, flags and input flops of the
+  pair. Plain channels are 12 um at most.
+- The aligner's decision logic sits at cluster 2, under the core_clk pin.
+  The register block sits at the west end of the strip.
+- Egress slots 0 to 3 leave northwards between clusters 1 and 2, and slots 4
+  to 7 between clusters 2 and 3.
+- Partitions route on M1 to M5. The top routes on M1 to M7, over the
+  partitions on M6 and M7, and keeps M8 and M9 for power.
+
+Pins
+~~~~
+
+=========  ======  ==========================================================
+level      edge    pins
+=========  ======  ==========================================================
+top        south   rx_clk, serdes_data, serdes_lock, serdes_relock
+top        north   core_clk (centre), egress_*
+top        west    reg_clk, reg_rst_n, cfg_*, core_rst_n, rx_rst_n, scan ports
+partition  south   rx_clk, serdes_data, serdes_lock, serdes_relock
+partition  north   core_clk, core_reset, rx_rst_n, lane_*, csr_*, scan ports
+=========  ======  ==========================================================
+
+The SerDes pins of lane L lie under the lane's own column, on the die edge.
+
+Clock plan
+----------
+
+core_clk
+~~~~~~~~
+
+core_clk enters at the centre of the north edge through the test mux. A
+placed trunk on M6 and M7 reaches the three SRAM clusters, the top's
+registers and the four partition pins.
+
+====================================================  =============
+point                                                 insertion
+====================================================  =============
+die pin to every partition pin (inner two padded)     about 170 ps
+partition pin to its flops (timing model)             about 200 ps
+top registers and SRAM clock pins                     about 370 ps
+====================================================  =============
+
+The flops of both levels land at about 370 ps, 225 ps inside the 595 ps cap.
+Skew is planned at 60 ps against the 100 ps cap. The SRAM clock pins are
+taken off the macro tree and put on the register tree, behind their ICGs.
+The flag, pointer and read-enable flops of the alignment decision loop hang
+from one local branch at cluster 2 and its extensions to clusters 1 and 3,
+balanced to about 20 ps among themselves (see "Timing budgets").
+
+rx_clk
+~~~~~~
+
+Each rx_clk tree is local to its lane column and rooted at its south pin,
+with one ICG level. We plan 120 to 170 ps insertion and 60 ps skew, against
+caps of 350 and 80 ps.
+
+- Hold at the input registers. Data reaches the D pin at about
+  120 + 40 = 160 ps (minimum input delay and port buffer). With 5% OCV on the
+  clock, 10 ps of hold and 8 ps of uncertainty, the clock must arrive before
+  about 135 ps at SS. The input registers therefore sit at the pins on the
+  ungated branch.
+- Lock outputs. The lock and relock registers must see the clock before
+  about 220 ps to leave time for the 805 ps output delay (see "Timing
+  budgets"). They sit at the pins on the ungated branch too.
+- The ungated branch (input registers, gearbox, lock outputs and
+  synchronizers) is balanced within 80 ps of the gated leaves. Where hold
+  still fails, one delay cell per serdes_data bit is budgeted (192 a
+  partition).
+
+Timing budgets
+--------------
+
+All budgets are at SS with 5% OCV. Setup uncertainty is 3% of the period
+(25 ps for core_clk, 37 ps for rx_clk).
+
+========================  ===========================================================================
+path                      budget
+========================  ===========================================================================
+SerDes capture            1,241 - 37 - 805 + rx insertion - setup, about 500 ps at 120 ps insertion.
+                          Hold needs 120 + path > 1.05 x insertion + hold + 8 ps.
+lock, relock out          rx insertion + clock to output + wire under 1,241 - 37 - 805 = 399 ps
+egress out                833 - 25 - 375 = 433 ps from the clock edge at the egress registers
+alignment decision        about 775 ps of 808 (below)
+SRAM inputs               registered beside the SRAM, padded for the 50 ps hold at FF
+                          (about 2,000 delay cells at the top)
+SRAM read to egress       218 ps (+10% derate, typical view only) + slot mux + about 40 um of wire,
+                          within 808 ps less the egress register's setup
+Gray pointer bus          600 ps from source to the first synchronizer stage, 250 ps spread
+crossings                 every set_max_delay 600 ps at most
+========================  ===========================================================================
+
+Port budgets count from the mean clock arrival at the port registers, and
+the serdes budgets from rx_clk at the pin. Sign-off holds the registers on
+port paths within about 30 ps of their mean at every corner, so the egress
+registers are balanced as one group, and each lane's input and lock
+registers as another.
+
+Alignment decision
+~~~~~~~~~~~~~~~~~~
+
+The decision runs from the registered head flags of all 24 lanes, 95 um to
+cluster 2, through a 24-input AND tree, and 95 um back to about 150 loads
+(the pointer updates, the 2:1 lookahead select and the 12 read enables and
+addresses). That is about 745 ps of logic and wire. The first plan compared
+it with 808 ps (833 less 25 ps of uncertainty) and left out the clock.
+
+====================================================  =========  =========
+term                                                  tree only  held
+====================================================  =========  =========
+logic and wire                                        745        745
+skew between launch and capture flops                 60         20
+5% OCV on the unshared insertion, both sides          30         10
+total against 808 ps                                  835        775
+====================================================  =========  =========
+
+With the loop's flops on the ordinary tree, about 300 ps of insertion on
+each side is unshared, and the path misses by 27 ps. We therefore hold the
+flag, pointer and read-enable flops of the loop to about 20 ps of mutual
+skew on one branch, which also cuts the unshared insertion to about 100 ps a
+side. The total is then about 775 ps, 33 ps inside the period. Before clock
+tree synthesis the loop is timed with 30 ps of extra setup uncertainty (the
+20 ps of skew and the 10 ps of OCV), so that its logic and wire close with
+the clock terms already counted. Placed and routed timing of the decision
+path confirms it. The loop has no multicycle path.
+
+Power
+-----
+
+- Both levels have M1 and M2 rails. The partition has M3 and M5 straps, with
+  its power pins on M5.
+- The top has an M8 and M9 mesh fed from the chip's bump array. We take the
+  bumps as VDD and VSS each on a 40 um grid, offset by half a pitch, with
+  pad-sized feed shapes on M9, about 24 bumps of each rail over the core. The
+  mesh reaches the SRAMs' M4 pins through M5 straps and the partitions' M5
+  pins through M6 and M7 via stacks.
+- We estimate 80 to 120 mW at TT, about 2.1 to 3.1 W/mm2 over the 0.039 mm2
+  core. The SRAMs' own view gives 4 to 6.5 mW each, because it charges
+  1.345 pJ a clock edge, and each SRAM is counted at no less than 3 mW.
+  Both SRAM clock pins are gated by their enables to save that energy.
+- The static IR limit is 2.5% per rail. The drops of the two levels add, so
+  it is split as 0.5% inside a partition, which is fed over its whole M5
+  straps, and 2.0% at the top. Static IR is run on the first floorplan's
+  grid, with the SRAM load, before the grid is frozen.
+
+Test
+----
+
+- Full scan with SDFH flops. The flops are swapped after the floorplan and
+  the chains are stitched by location after global placement.
+- Chains are at most 500 flops, ordered by clock tree, with a lockup latch
+  where a chain passes from one tree to another. No chain ends on the first
+  stage of a synchronizer.
+- Each partition has 12 chains (about 420 flops each) and the top has 12,
+  which gives the 60 scan ports of the Interface note. Partition chains come
+  out on the north edge and reach the top's scan ports.
+- Clock gates are ICGs with their test enable tied to scan_en.
+- SDFH flops have only an inverted output, so each chain inverts its data an
+  odd or even number of times. The integration netlist states which.
+
+Design decisions
+----------------
+
+These are the points that the requirements and the first plan left open,
+and what we decided.
+
+- **serdes_data bit order.** Bit 31 of a lane's word is the first bit in
+  time when CONTROL.BIT_ORDER is 0 (the reset value), and bit 0 when it
+  is 1. The order of the SerDes is not known yet, so the register allows
+  either without a layout change.
+- **All lanes share one rate.** The lanes of a link come from one
+  transmitter clock. Lanes at different rates are outside the
+  specification and end in FIFO overflow.
+- **Block lock loss.** The 16th invalid header of a window loses block lock
+  at once, without waiting for the end of the window. Windows of 64 blocks
+  run back to back from the block after lock is gained. The invalid header
+  that loses lock still counts in BLOCK_ERRORS.
+- **Blocks seen by the meta-frame checker.** The checker sees the blocks
+  received while block-locked, from the block after the one that gave
+  lock.
+- **Scrambler state word on a mismatch.** The field is loaded even when it
+  mismatches, as the framing rules say. A single corrupted field therefore
+  counts two SCRAM_ERRORS events (that word, and the next one, which no
+  longer matches the loaded state) and a CRC error, and two corrupted fields
+  in a row lose lock.
+- **Egress phase rule.** A row starts at most once in three cycles and
+  always completes. The first valid cycle after egress_aligned rises is
+  phase 0, so the phase follows from counting valid cycles. Sync rows are
+  dropped in any cycle. The latency from the lanes to the egress is not
+  specified and a testbench must not depend on it.
+- **Alignment events.** A lane that loses meta-frame lock, or an enable
+  change, starts hunting without counting in ALIGN_ERRORS. A word written
+  into a full FIFO while aligned is lost with the rest of that FIFO, which
+  the hunt flushes. While hunting, a word that meets a full FIFO behind a
+  held sync word flushes the FIFO and is then written into it.
+- **Counter clear and event.** A clear and an event in the same core cycle
+  leave the counter at 1. A read in the cycle of an event returns the value
+  before it.
+- **MF_LENGTH writes.** A value outside 128 to 8192 leaves the register
+  unchanged. A new value takes effect at the next position 0 of each lane.
+  A core reset returns MF_LENGTH to 2048 and LANE_ENABLE to 0x3F, so lanes
+  that ran at another length lose lock by the normal rules, and disabled
+  lanes leave rx reset.
+- **Register port during resets.** A request that arrives while the core is
+  in reset waits and is served once after the reset ends. A request that
+  the core served just before a core reset, but whose acknowledge had not
+  yet crossed to reg_clk, is served again after the reset. The reset has
+  already returned every register to its reset value, so the repeated
+  access gives the same result as an access made after the reset. A
+  register reset drops a request that the core has not yet seen. The top
+  holds back partition requests while core_reset is high.
+- **Event counters across a lane reset.** The core-side copy of each event
+  toggle follows without counting during a lane's rx reset, while it is
+  disabled and during core reset (see "Event counters across a lane
+  reset").
+- **Register reads of status.** STATUS and LANES_UP are read through
+  synchronizers and lag the lane by up to four core cycles.
+
+Verification notes
+------------------
+
+The Python model in model/ implements the lane framing and a word-level
+deskew and aligner from this specification. tests/cases/ holds the lane
+vectors that it writes, with the transmitter's own choices (scrambler seed,
+disparity rule, payload pattern) defined in its README. The model does not
+time the elastic buffer, the SRAM phases or the FIFO depth budget. Those are
+covered by the cycle-level pipeline model and the testbench runs named in
+the Design review note.

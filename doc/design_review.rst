@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and the plan was
+changed to remove it. No requirement was eased. R1 to R13 come from the
+first review. S1 to S3 were found on a second reading of the plan, when it
+was written out as the specification.
+
+The last column names the test or run that must cover each finding. None of
+them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - R1
+     - Two lanes at length 128 with 28 blocks of skew, hunting from between
+       their sync words. The late lane holds an old sync word while its FIFO
+       fills, and the aligner later pairs sync words from two different
+       meta-frames, sending corrupt rows as aligned.
+     - high
+     - Hunting flushes every enabled lane first. A lane whose FIFO fills
+       behind a held sync word is flushed and hunts again. Losing frame
+       lock on any enabled lane leaves the aligned state.
+     - Testbench: one lane locking a meta-frame late at 128 and 8,192 words,
+       and a hunt starting inside the skew window. Pipeline model.
+   * - R2
+     - A disabled lane's root clock gate is closed, so rx_rst_n never clocks
+       its synchronous reset. The lane comes back with a stale write
+       pointer, and flops behind the block-ready gate stay unknown.
+     - high
+     - Gate enable is enable OR reset. A disabled lane is held in reset.
+       Reset and enable synchronizers sit on the ungated branch.
+     - Testbench: reset with a lane disabled, then enable it. Four-state
+       simulation from unknown.
+   * - R3
+     - serdes_data reaches the capture flop at about 160 ps, which needs the
+       clock before about 135 ps for hold at SS. Input flops at the gated
+       leaves (about 235 ps) fail hold on all 768 inputs.
+     - high
+     - One ICG level. Input registers on the ungated branch within 80 ps of
+       the gated leaves. One delay cell per input bit budgeted.
+     - Placed and routed hold at SS and FF on serdes_data, with the clock
+       tree report.
+   * - R4
+     - With each rail's bumps on a 50 um alternating grid and 1.5% for the
+       top, the top's static drop scales to about 3.6%, over the 2.5%
+       total.
+     - high
+     - Bumps of each rail on 40 um, pad-sized M9 feeds, the limit split as
+       0.5% in a partition and 2.0% at the top, SRAM clocks gated.
+     - Static IR on the first floorplan's grid with the SRAM load, then
+       sign-off IR at both levels.
+   * - R5
+     - A core reset alone clears the elastic buffer's read pointer but not
+       its write pointer. The core side then sees five words in a
+       four-entry buffer and sends old entries again.
+     - medium
+     - Both pointers are reset only by the lane's rx reset. The read side
+       keeps draining during a core reset.
+     - Testbench: each reset alone in mid-traffic, with an access in the
+       first cycle after it.
+   * - R6
+     - A lane is disabled and enabled again while aligned at 8,192 words.
+       Its FIFO still holds old words, which pair with current words until
+       the next sync row.
+     - medium
+     - Every change of the enable mask starts hunting and flushes.
+     - Testbench: enable change while aligned.
+   * - R7
+     - The top saw lane_up but no enable. It either aligns the first locked
+       subset of lanes, or waits forever for a disabled lane.
+     - medium
+     - lane_enable added to the partition's north ports.
+     - Testbench: bring-up with one lane disabled and one locking late.
+   * - R8
+     - In shift mode each partition took scan_clk from a plain net. About
+       1,760 paths from partition to top missed hold.
+     - medium
+     - One scan clock root at the top's core_clk mux. The partition has no
+       scan_clk pin.
+     - Shift-mode sign-off at both corners on both levels.
+   * - R9
+     - 250 ps at the top and 250 ps inside a partition put the partition
+       pin at 0 ps, while the trunk to it takes about 165 ps. The levels
+       would differ by about 165 ps of skew.
+     - medium
+     - Planned insertion of 170 ps to the partition pins, 200 ps inside and
+       about 370 ps at the top.
+     - Clock tree report and flat timing across the levels.
+   * - R10
+     - After a sync row is dropped with the next row present, the next
+       flags came from a 32:1 mux and an empty compare, about 895 ps
+       against 808 ps.
+     - medium
+     - One-word lookahead per lane, so the next flags come from a 2:1
+       select.
+     - Placed timing of the decision path at SS.
+   * - R11
+     - The SRAM view's 50 ps hold at FF fails by about 25 ps on each input
+       pin, and padding ren_in lands on the decision path.
+     - medium
+     - Every SRAM input is driven from a flop beside the SRAM, padded
+       there. wmask tied high. Delay cells counted in the top's cells.
+     - Routed hold at FF, with the delay-cell count.
+   * - R12
+     - The decision advances all read pointers at the start of a row, but
+       phase 1 and 2 lanes are read one and two cycles later. At 28 blocks
+       of skew the early lane can write the address of a pending read.
+     - medium
+     - The write side's full check uses a copy of the read pointer
+       delayed by the lane's phase. The FIFO budget is derived in the
+       specification.
+     - Testbench: 28 blocks of skew with the earliest lane in phase 2.
+   * - R13
+     - A partition of 6,200 um2 at 58% leaves about 0.05 um2 for each cell
+       other than flops and datapath, below the smallest NAND2.
+     - medium
+     - About 7,000 um2 a partition, outline about 312 x 125 um, derived
+       again from the first synthesis.
+     - First synthesis and placement.
+   * - S1
+     - The time order of the bits in a serdes_data word was not defined.
+       A SerDes that delivers bit 0 first would never gain block lock.
+     - high
+     - Bit 31 is first with CONTROL.BIT_ORDER at 0 and bit 0 with it at 1,
+       with no layout change.
+     - Testbench: a run with each bit order.
+   * - S2
+     - A lane reset after an odd number of error events returns the event
+       toggle to 0, and the core side counts that change as a false event.
+     - medium
+     - The core-side copy follows the toggle without counting while the
+       lane's rx reset is seen in core_clk and until the synchronizers
+       settle, and during a core reset.
+     - Testbench: odd event counts, then a lane reset, and then a lane
+       disable.
+   * - S3
+     - The one-cycle alignment budget left out the clock. 745 ps of logic
+       and wire, 60 ps of skew and 5% OCV on about 300 ps of unshared
+       insertion each side give 835 ps against 808 ps.
+     - high
+     - The loop's flag, pointer and read-enable flops are held to about
+       20 ps of mutual skew, about 775 ps in total, and the loop is timed
+       before clock tree synthesis with 30 ps of extra uncertainty.
+     - Placed and routed timing of the decision path.
+
+The reference model's tests (``tests/test_model.py``) decode the lane vectors
+with both bit orders and check the lock, scrambler and CRC32 rules. They
+check the rules, not the RTL, so they cover none of the rows above on their
+own.

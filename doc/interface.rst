@@ -94,8 +94,11 @@ lane_valid[i] is high for one cycle for each word, and never in two
 consecutive cycles of the same lane. A word's lane_data, lane_ctrl and lane_sync
 are valid only with lane_valid, and are 0 otherwise. The first word that a lane
 delivers after gaining meta-frame lock is a sync word. The top must take every
-word; there is no back-pressure. lane_valid is 0 while core_reset is high, while
-the lane is disabled and while its rx side is in reset.
+word; there is no back-pressure. lane_valid is 0 from the first core_clk edge
+at which core_reset is high until the reset ends, while the lane is disabled
+and while its rx side is in reset. The top's own flops are in reset in the
+same cycles, so a word registered in the cycle that core_reset rises is never
+taken.
 
 Register bus of a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,8 +107,8 @@ csr_sel is high for exactly one cycle per request, with csr_write, csr_addr and
 csr_wdata valid in that cycle. The partition answers with csr_ack high for
 exactly one cycle, two to four cycles after csr_sel, with csr_rdata valid in
 that cycle (0 for a write). The top issues no request before the acknowledge of
-the previous one. While core_reset is high csr_ack stays 0, and the top holds
-requests back.
+the previous one. From the first core_clk edge at which core_reset is high
+csr_ack stays 0, and the top holds requests back.
 
 Register port
 -------------

@@ -1,0 +1,9 @@
+set sram_master fakeregfile_64x64
+set sram_halo 1.08
+set macro_halo_y 0.54
+set sram_orient_west MY
+set sram_orient_east R0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set scan_chains 2
+set scan_chain_limit 500

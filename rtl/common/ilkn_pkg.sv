@@ -62,8 +62,6 @@ package ilkn_pkg;
   function automatic int sram_lane_b(input int sram);
     if (sram < 4)
       return sram + 8;
-    else if (sram < 8)
-      return sram + 12;
     else
       return sram + 12;
   endfunction

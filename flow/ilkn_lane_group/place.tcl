@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/reports.tcl
+
+set step $::env(PLACE_STEP)
+
+# GLOBAL PLACEMENT
+if {$step eq "global"} {
+  load_stage 1_floorplan
+  finish_setup
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+  # Timing weights the nets, but the netlist is left alone here, because new
+  # buffers would join no lane region and find no free rows.
+  global_placement -timing_driven -density $place_density -random_seed $place_seed \
+    -keep_resize_below_overflow 0
+
+  # The lane regions only guide global placement. They are released here so
+  # that repair buffers and lockup latches can be placed anywhere.
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+
+  # The chains are stitched on the placed flops, and the lockup latches and
+  # scan output gates sit at their flops until detailed placement.
+  scan_stitch $layout_dir/scan_chains.txt
+  add_scan_enable_driver $scan_enable_buffer
+  global_connect
+
+  run_hook global_placement
+  report_stage 2_gplace
+  save_stage 2_gplace
+  source $flow_dir/common/checks.tcl
+}
+
+# DETAILED PLACEMENT
+if {$step eq "detailed"} {
+  load_stage 2_gplace
+  finish_setup
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  improve_placement
+  global_connect
+  check_placement -verbose
+
+  run_hook detailed_placement
+  report_stage 3_place
+  save_stage 3_place
+
+  # abstract for the top
+  write_abstract_lef -bloat_occupied_layers $layout_dir/$top_module.lef
+
+  # congestion, from a global route that is not kept
+  global_route -allow_congestion -congestion_report_file $layout_dir/reports/3_place_congestion.rpt
+}

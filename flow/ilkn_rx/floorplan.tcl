@@ -1,0 +1,237 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/scan.tcl
+
+load_netlist $::env(NETLIST) $top_module
+finish_setup
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# PARTITIONS
+set groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $group_master} {
+    regexp {u_group_([0-9]+)$} [$inst getName] -> index
+    lappend groups [list $index $inst]
+  }
+}
+set groups [lsort -integer -index 0 $groups]
+set group_width [um [[[lindex $groups 0 1] getMaster] getWidth]]
+set group_height [um [[[lindex $groups 0 1] getMaster] getHeight]]
+
+# The top routes over the partitions on M6 and M7 only, so their abstract
+# must block every partition layer.
+set blocked {}
+foreach box [[[lindex $groups 0 1] getMaster] getObstructions] {
+  lappend blocked [[$box getTechLayer] getName]
+}
+foreach layer $partition_layers {
+  if {$layer ni $blocked} {
+    error "$group_master has no obstruction on $layer"
+  }
+}
+
+# OUTLINE
+# The strip takes the top's cells and SRAMs at the target utilization, and
+# no less than an SRAM and the band of rows under it. Flops count at the size
+# of their scan twins, since the swap comes after the outline is fixed.
+set top_area 0
+set sram_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set base [master_base [$master getName]]
+  if {[dict exists $scan_swap $base]} {
+    set master [$db findMaster [dict get $scan_swap $base][master_suffix [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {![$master isBlock]} {
+    set top_area [expr {$top_area + $area}]
+  }
+}
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set row_height [um [$site getHeight]]
+set die_width [expr {[llength $groups] * $group_width}]
+set group_rows [expr {int(ceil($group_height / $row_height - 1e-6))}]
+set needed_rows [expr {int(ceil(($top_area + $sram_area) / $target_utilization / $die_width / $row_height))}]
+set strip_rows [expr {max($strip_min_rows, $needed_rows)}]
+set die_height [expr {($group_rows + $strip_rows) * $row_height}]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+set strip_area [expr {$die_width * $die_height - [llength $groups] * $group_width * $group_height}]
+set strip_bottom [expr {$group_rows * $row_height}]
+puts [format "outline %.3f x %.3f um, partitions %.3f x %.3f um, strip %.3f um from y = %.3f" \
+  $die_width $die_height $group_width $group_height [expr {$die_height - $strip_bottom}] $strip_bottom]
+puts [format "top cells %.1f um2, SRAMs %.1f um2, strip %d rows (%d needed at %.0f%%), utilization %.1f%%" \
+  $top_area $sram_area $strip_rows $needed_rows [expr {100 * $target_utilization}] \
+  [expr {100 * ($top_area + $sram_area) / $strip_area}]]
+
+# The partitions abut along the south edge, so that their SerDes pins lie on
+# the die edge.
+foreach entry $groups {
+  lassign $entry index inst
+  place_macro -macro_name [$inst getName] -location [list [expr {$index * $group_width}] 0] \
+    -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM CLUSTERS
+# The SRAM number is the index that tells the twelve instances apart. Cluster
+# c holds SRAMs 4c to 4c+3 over the partition boundary c+1, in rising order
+# from west to east, because each SRAM's ideal place moves east with its index.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match *u_sram* [$inst getName]] && [[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+set numbers {}
+foreach inst $srams {
+  lappend numbers [regexp -all -inline {[0-9]+} [$inst getName]]
+}
+set key ""
+for {set field 0} {$field < [llength [lindex $numbers 0]]} {incr field} {
+  set values [lsort -unique [lmap fields $numbers {lindex $fields $field}]]
+  if {[llength $values] == [llength $srams]} {
+    set key $field
+  }
+}
+if {$key eq ""} {
+  error "no index in the names of the [llength $srams] SRAMs"
+}
+
+set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+set cluster_width [expr {4 * $sram_width + 2 * $column_width}]
+
+# The SRAMs sit at the north edge, on a row boundary that also puts their M4
+# pins on the M4 tracks.
+set m4_pitch [[$tech findLayer M4] getPitch]
+set row_dbu [expr {round($row_height * $dbu)}]
+set y_step $row_dbu
+while {$y_step % $m4_pitch != 0} {
+  incr y_step $row_dbu
+}
+set y_step [um $y_step]
+set sram_y [expr {floor(($die_height - $sram_height) / $y_step) * $y_step}]
+set cluster_edges {}
+foreach inst $srams fields $numbers {
+  set number [lindex $fields $key]
+  set cluster [expr {$number / 4}]
+  set position [expr {$number % 4}]
+  set centre [expr {($cluster + 1) * $group_width}]
+  set west [snap [expr {$centre - $cluster_width / 2}] $site_width]
+  # Within a cluster: MY, column, R0 and then the same again, so that each
+  # pair faces its column and the pairs meet back to back.
+  set pair [expr {$position / 2}]
+  set x [expr {$west + $pair * (2 * $sram_width + $column_width)}]
+  if {$position % 2 == 0} {
+    set orient $sram_orient_west
+  } else {
+    set orient $sram_orient_east
+    set x [expr {$x + $sram_width + $column_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  dict set cluster_edges $cluster [list $west [expr {$west + $cluster_width}]]
+  puts [format "SRAM %2d cluster %d at %8.3f %7.3f %s  %s" $number [expr {$cluster + 1}] \
+    $x $sram_y $orient [$inst getName]]
+}
+
+# The gaps between clusters face the SRAMs' backs, so they are plain channels.
+for {set cluster 0} {$cluster < 2} {incr cluster} {
+  set west_edge [lindex [dict get $cluster_edges $cluster] 1]
+  set east_edge [lindex [dict get $cluster_edges [expr {$cluster + 1}]] 0]
+  set channel [expr {$east_edge - $west_edge}]
+  puts [format "plain channel between clusters %d and %d: %.3f um" [expr {$cluster + 1}] [expr {$cluster + 2}] $channel]
+  if {$channel > $max_plain_channel} {
+    error "plain channel of $channel um, more than $max_plain_channel: widen column_width"
+  }
+}
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $sram_halo -halo_width_y $macro_halo_y
+
+# SCAN SWAP
+scan_swap
+report_top_utilization floorplan
+
+# SERDES PINS
+# Each of the top's SerDes ports sits on the die edge exactly under the
+# partition pin that it feeds, on the same layer.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} $name]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $group_master} {
+      set box [$iterm getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+        -location [list $x [expr {$pin_depth / 2}]] -pin_size [list [um [$box dx]] $pin_depth]
+    }
+  }
+}
+
+# CORE CLOCK PIN
+place_pin -pin_name core_clk -layer $clock_pin_layer \
+  -location [list [expr {$die_width / 2}] [expr {$die_height - $pin_depth / 2}]] \
+  -pin_size [list 0.064 $pin_depth]
+
+# EGRESS PINS
+# Slots 0 to 3 leave between clusters 1 and 2, slots 4 to 7 between clusters 2
+# and 3. Each slot's word, ctrl and mask stay together in bit order.
+proc slot_ports {slot} {
+  set ports {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend ports "egress_data\[[expr {64 * $slot + $bit}]\]"
+  }
+  lappend ports "egress_ctrl\[$slot\]" "egress_mask\[$slot\]"
+  return $ports
+}
+proc gap_after {cluster} {
+  set west [lindex [dict get $::cluster_edges $cluster] 1]
+  set east [lindex [dict get $::cluster_edges [expr {$cluster + 1}]] 0]
+  return $west-$east
+}
+for {set slot 0} {$slot < 8} {incr slot} {
+  set ports [slot_ports $slot]
+  set_io_pin_constraint -group -order -pin_names $ports
+  set_io_pin_constraint -pin_names $ports -region top:[gap_after [expr {$slot / 4}]]
+}
+set_io_pin_constraint -pin_names {egress_valid egress_aligned} -region top:[gap_after 0]
+
+# WEST EDGE
+# The register port, resets and test ports take the strip's part of the west
+# edge, above partition 0.
+set west_edge_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(reg_clk|reg_rst_n|cfg_|core_rst_n|rx_rst_n|scan_|test_mode)} [$bterm getName]]} {
+    lappend west_edge_ports [$bterm getName]
+  }
+}
+set west_low [expr {$strip_bottom + 1.0}]
+set_io_pin_constraint -pin_names $west_edge_ports -region left:$west_low-[expr {$die_height - 1.0}]
+
+place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance 1 -min_distance_in_tracks
+
+# POWER GRID
+source $flow_dir/$level/pdn.tcl
+
+run_hook floorplan
+save_stage 1_floorplan

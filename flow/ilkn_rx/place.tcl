@@ -1,0 +1,218 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/reports.tcl
+
+set step $::env(PLACE_STEP)
+
+# DECISION LOGIC
+proc fanin_cone {start_iterms registers} {
+  set cone [dict create]
+  set queue $start_iterms
+  while {[llength $queue] > 0} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {![$driver isOutputSignal] || [dict exists $cone $name]
+          || [dict exists $registers [plain_name $name]]
+          || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set cone $name $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# Buffers and inverters of a single register, such as the reset, are shared
+# with the rest of the design and stay out of the fence.
+proc drop_repeaters {cells registers} {
+  set dropped [dict create]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $cells {
+      set name [$inst getName]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[dict exists $dropped $name] || [llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[[lindex $inputs 0] getNet] getITerms] {
+        set source [plain_name [[$driver getInst] getName]]
+        if {[$driver isOutputSignal] && ([dict exists $registers $source]
+            || [dict exists $dropped [[$driver getInst] getName]])} {
+          dict set dropped $name 1
+          set changed 1
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach inst $cells {
+    if {![dict exists $dropped [$inst getName]]} {
+      lappend kept $inst
+    }
+  }
+  return $kept
+}
+
+proc registers_named {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[regexp $pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+proc stage_setup {} {
+  finish_setup
+  # The platform's clock wire value is far above M5's, where the trunk and
+  # the leaves are routed.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# GLOBAL PLACEMENT
+if {$step eq "global"} {
+  load_stage 1_floorplan
+  stage_setup
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+
+  # The SerDes ports abut their partition pins. Repair must not buffer them.
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} [$bterm getName]]} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+
+  # DECISION FENCE
+  set registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set decision_regs {}
+  set start_iterms {}
+  foreach inst [$block getInsts] {
+    if {[regexp $decision_registers [plain_name [$inst getName]]]} {
+      lappend decision_regs $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          lappend start_iterms $iterm
+        }
+      }
+    }
+  }
+  if {[llength $decision_regs] == 0} {
+    error "no register matches the decision pattern $decision_registers"
+  }
+  set decision_cells [concat $decision_regs [drop_repeaters [fanin_cone $start_iterms $registers] $registers]]
+
+  set decision_area 0
+  foreach inst $decision_cells {
+    set master [$inst getMaster]
+    set decision_area [expr {$decision_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  # The fence fills the rows under the SRAM seam at the centre of cluster 2,
+  # straight south of the core_clk pin.
+  set core_clk_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set centre [expr {([$core_clk_box xMin] + [$core_clk_box xMax]) / 2}]
+  set fence_top 0
+  set fence_bottom [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      if {[$box xMin] <= $centre && [$box xMax] >= $centre} {
+        set fence_top [$box yMin]
+      }
+    }
+    if {[[$inst getMaster] getName] eq $group_master} {
+      set fence_bottom [expr {min($fence_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set fence_bottom [expr {max($fence_bottom + round($macro_halo_y * $dbu),
+    $fence_top - $decision_fence_rows * $row_dbu)}]
+  set fence_height [expr {$fence_top - $fence_bottom}]
+  set fence_width [expr {round($decision_area * $dbu * $dbu / $decision_fence_util / $fence_height)}]
+  set fence_width [expr {max($fence_width, 10 * $row_dbu)}]
+  set fence_left [expr {round($centre - $fence_width / 2)}]
+  set region [odb::dbRegion_create $block decision]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $fence_left $fence_bottom [expr {$fence_left + $fence_width}] $fence_top
+  set group [odb::dbGroup_create $region decision]
+  foreach inst $decision_cells {
+    $group addInst $inst
+  }
+  puts [format "decision fence: %d cells, %.1f um2, at %.3f %.3f %.3f %.3f" [llength $decision_cells] \
+    $decision_area [expr {double($fence_left) / $dbu}] [expr {double($fence_bottom) / $dbu}] \
+    [expr {double($fence_left + $fence_width) / $dbu}] [expr {double($fence_top) / $dbu}]]
+
+  # Timing weights the nets, but the netlist is left alone until the chains
+  # are stitched, because a flop resized here would drop out of them.
+  global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_pad -pad_right $place_pad -keep_resize_below_overflow 0
+
+  # The chains are stitched on the placed flops, and the lockup latches and
+  # scan output gates sit at their flops until detailed placement.
+  scan_stitch $layout_dir/scan_chains.txt
+  add_scan_enable_driver $scan_enable_buffer
+  global_connect
+
+  run_hook global_placement
+  report_stage 2_gplace
+  report_top_utilization 2_gplace
+  save_stage 2_gplace
+  source $flow_dir/common/checks.tcl
+}
+
+# DETAILED PLACEMENT
+if {$step eq "detailed"} {
+  load_stage 2_gplace
+  stage_setup
+  set block [ord::get_db_block]
+
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  set_placement_padding -global -left $place_pad -right $place_pad
+  detailed_placement
+  improve_placement
+  optimize_mirroring
+  global_connect
+  check_placement -verbose
+
+  run_hook detailed_placement
+  report_stage 3_place
+  report_top_utilization 3_place
+
+  # DECISION PATH
+  set flags [registers_named $decision_flags]
+  set pointers [registers_named $decision_pointers]
+  puts "decision path from [llength $flags] flag registers to [llength $pointers] pointer registers"
+  report_checks -path_delay max -from $flags -to $pointers -fields {fanout cap slew} -digits 1
+  set fenced [lmap inst [[$block findGroup decision] getInsts] {$inst getName}]
+  puts "worst path through the decision fence"
+  report_checks -path_delay max -through [get_cells $fenced] -format end
+
+  save_stage 3_place
+}

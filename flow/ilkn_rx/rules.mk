@@ -1,0 +1,80 @@
+# LAYOUT OF ilkn_rx
+
+PNR ?= laypnr
+PNR_HOOKS ?=
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+TOP_LAYOUT := $(BUILD)/ilkn_rx/layout
+TOP_NETLIST ?= $(BUILD)/ilkn_rx/synth/synth.v
+TOP_SDC ?= constraints/ilkn_rx.func.sdc
+TOP_GROUP_VIEWS ?= $(BUILD)/ilkn_lane_group/views
+TOP_GROUP_LEF ?= $(TOP_GROUP_VIEWS)/ilkn_lane_group.lef
+TOP_GROUP_LIB ?= $(TOP_GROUP_VIEWS)/ilkn_lane_group_SS.lib
+TOP_GROUP_LIB_TT ?= $(TOP_GROUP_VIEWS)/ilkn_lane_group_TT.lib
+TOP_FLOW := flow/ilkn_rx
+TOP_COMMON := flow/common/setup.tcl flow/common/scan.tcl flow/common/reports.tcl
+
+TOP_ENV = LEVEL=ilkn_rx LAYOUT_DIR=$(TOP_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
+  GROUP_LEF=$(TOP_GROUP_LEF) GROUP_LIB=$(TOP_GROUP_LIB)
+
+# CONTENT STAMPS
+# A stage's stamp holds the checksums of its inputs and of the stamp before
+# it, and is rewritten only when they change, so a touched but unchanged file
+# rebuilds nothing. The checksums are taken on every call, so that a changed
+# list of inputs or an older file put in place also counts.
+define top_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out top-stamp-check,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: top-stamp-check
+
+$(TOP_LAYOUT)/stamps/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(TOP_GROUP_LEF) $(TOP_GROUP_LIB) \
+    $(TOP_COMMON) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl top-stamp-check
+	$(top_stamp)
+
+$(TOP_LAYOUT)/stamps/place.sha: $(TOP_LAYOUT)/stamps/floorplan.sha flow/common/checks.tcl \
+    $(TOP_FLOW)/place.tcl top-stamp-check
+	$(top_stamp)
+
+$(TOP_LAYOUT)/stamps/ir.sha: $(TOP_LAYOUT)/stamps/place.sha $(TOP_GROUP_LIB_TT) $(TOP_FLOW)/ir.tcl \
+    top-stamp-check
+	$(top_stamp)
+
+# STAGES
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/stamps/floorplan.sha
+	@mkdir -p $(TOP_LAYOUT)/logs
+	set -o pipefail; $(TOP_ENV) $(PNR) -exit $(TOP_FLOW)/floorplan.tcl \
+	  2>&1 | tee $(TOP_LAYOUT)/logs/1_floorplan.log || { rm -f $@; exit 1; }
+
+# The checks at the end of global placement fail the stage, and its
+# database is removed, so that a later make does not take it as built.
+$(TOP_LAYOUT)/2_gplace.odb: $(TOP_LAYOUT)/1_floorplan.odb $(TOP_LAYOUT)/stamps/place.sha
+	set -o pipefail; $(TOP_ENV) PLACE_STEP=global $(PNR) -exit $(TOP_FLOW)/place.tcl \
+	  2>&1 | tee $(TOP_LAYOUT)/logs/2_gplace.log || { rm -f $@; exit 1; }
+
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/2_gplace.odb $(TOP_LAYOUT)/stamps/place.sha
+	set -o pipefail; $(TOP_ENV) PLACE_STEP=detailed $(PNR) -exit $(TOP_FLOW)/place.tcl \
+	  2>&1 | tee $(TOP_LAYOUT)/logs/3_place.log || { rm -f $@; exit 1; }
+
+# Static IR drop on the placed design, at the typical corner.
+$(TOP_LAYOUT)/ir/report.txt: $(TOP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/stamps/ir.sha
+	set -o pipefail; $(TOP_ENV) CORNER=typical GROUP_LIB=$(TOP_GROUP_LIB_TT) $(PNR) -exit $(TOP_FLOW)/ir.tcl \
+	  2>&1 | tee $(TOP_LAYOUT)/logs/ir.log || { rm -f $@; exit 1; }
+
+# The pictures come from the open-source layout viewer, since the placer
+# draws none.
+$(TOP_LAYOUT)/%.png: $(TOP_LAYOUT)/%.odb $(TOP_FLOW)/image.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) DEF_FILE=$(TOP_LAYOUT)/$*.def IMAGE_FILE=$@ \
+	  openroad -exit -no_init $(TOP_FLOW)/image.tcl > $(TOP_LAYOUT)/logs/$*_png.log 2>&1
+
+# TARGETS
+.PHONY: floorplan-top gplace-top place-top ir-top layout-top
+floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
+gplace-top: $(TOP_LAYOUT)/2_gplace.odb
+place-top: $(TOP_LAYOUT)/3_place.odb
+ir-top: $(TOP_LAYOUT)/ir/report.txt
+layout-top: $(TOP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/ir/report.txt \
+  $(TOP_LAYOUT)/1_floorplan.png $(TOP_LAYOUT)/3_place.png

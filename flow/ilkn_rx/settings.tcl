@@ -1,0 +1,126 @@
+# SETUP
+set top_module ilkn_rx
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set vt_flavours {R L}
+set sram_master fakeregfile_64x64
+set group_master ilkn_lane_group
+set extra_lefs [list $platform_dir/lef/$sram_master.lef $::env(GROUP_LEF)]
+set extra_libs [list $platform_dir/lib/NLDM/$sram_master.lib $::env(GROUP_LIB)]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
+
+# Utilization at the top: its own cells, taps and SRAMs over the core less
+# the partitions' footprints.
+proc report_top_utilization {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set free [expr {double([$core dx]) * [$core dy]}]
+  set cells 0
+  set srams 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getName] eq $::group_master} {
+      set free [expr {$free - $area}]
+    } elseif {[$master getName] eq $::sram_master} {
+      set srams [expr {$srams + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set scale [expr {1.0 / $dbu / $dbu}]
+  puts [format "%s: top utilization %.1f%% (cells and taps %.1f um2, SRAMs %.1f um2, core less partitions %.1f um2)" \
+    $stage [expr {100 * ($cells + $srams) / $free}] [expr {$cells * $scale}] [expr {$srams * $scale}] \
+    [expr {$free * $scale}]]
+}
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set strip_min_rows 130              ;# an SRAM and 26 rows below it
+set target_utilization 0.52
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set sram_halo 1.08                  ;# row keep-out on each SRAM side
+set macro_halo_y 0.54               ;# keeps the strip rails off the partition pins
+set column_width 16.416             ;# logic column between facing SRAMs, 304 sites
+set max_plain_channel 12.0
+set sram_orient_west MY             ;# pins face east into the column
+set sram_orient_east R0
+set partition_layers {M1 M2 M3 M4 M5}
+
+# Registers of the row decision, matched on names without escapes. Their
+# combinational fan-in is fenced in at cluster 2, under the core_clk pin. The
+# cluster flags and the read pointers are the two ends of the decision path.
+set decision_registers {^u_aligner\.(armed|aligned|quiet|flush)(\[[0-9]+\])?\$}
+set decision_flags {^u_aligner\.cluster_}
+set decision_pointers {\.read_pointer\[}
+set decision_fence_rows 20
+set decision_fence_util 0.5
+
+# PINS
+set north_layers {M5 M7}
+set west_layers {M4 M6}
+set clock_pin_layer M7
+set pin_depth 0.3
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set sram_m5_width 0.216
+set sram_m5_pitch 2.16
+set m8_width 1.44
+set m8_pitch 5.0
+set m9_width 4.8
+set m9_group 3                      ;# M9 straps through each bump column
+set m9_group_pitch 6.0
+set bump_pitch 40.0
+set pad_size 16.0
+set stack_cut_pitch 0.078
+set m89_cut_pitch 0.114
+
+# The chip's bump array is taken as VDD and VSS each on a square grid of
+# bump_pitch, VSS offset by half a pitch in x and y, aligned to the die origin.
+proc bump_sites {net width height} {
+  set half [expr {$::bump_pitch / 2}]
+  set start [expr {$net eq "VDD" ? $half : $::bump_pitch}]
+  set sites {}
+  for {set x $start} {$x < $width} {set x [expr {$x + $::bump_pitch}]} {
+    for {set y $start} {$y < $height} {set y [expr {$y + $::bump_pitch}]} {
+      lappend sites [list $x $y]
+    }
+  }
+  return $sites
+}
+
+# SCAN
+set scan_chains 12                  ;# the top's own, on scan_in[11:0]
+set scan_chain_limit 500
+set scan_enable_port scan_en
+set scan_mode_port test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {}
+set lockup_cell DLLx1
+set scan_out_gate AND2x2
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set place_pad 1
+set setup_margin 0
+set pre_cts_margin_ps 30            ;# read by the constraints before the tree
+
+# IR DROP
+# The plan's upper estimate at TT. SRAMs take at least 3 mW each, and the
+# partitions share what the SRAMs and the top's cells leave.
+set supply_volts 0.70
+set total_power_w 0.120
+set sram_min_power_w 0.003
+set signal_activity 0.1
+set ir_budget_pct 2.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

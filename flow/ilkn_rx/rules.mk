@@ -1,6 +1,5 @@
 # LAYOUT OF ilkn_rx
 
-PNR ?= laypnr
 PNR_HOOKS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

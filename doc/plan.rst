@@ -187,7 +187,10 @@ sync flags of every word in flops.
   enabled lane.
 - While hunting, each lane discards words until a sync word is at its head. A
   lane whose FIFO fills behind a held sync word is flushed and hunts for the
-  next sync word.
+  next sync word. A write that finds the FIFO full while hunting flushes the
+  lane and the word is dropped.
+- While hunting, a lane that is enabled but not up is held flushed, so that a
+  sync word passed on just before it lost lock cannot be held at its head.
 - When every enabled lane is up with a sync word at its head, the lanes are
   aligned and egress_aligned rises. The first decision then drops that sync row.
 - Aligned, one decision a cycle either starts a row (every enabled lane holds a
@@ -630,6 +633,64 @@ Test
 - Clock gates are ICGs with their test enable tied to scan_en.
 - SDFH flops have only an inverted output, so each chain inverts its data an
   odd or even number of times. The integration netlist states which.
+
+Protocol models
+---------------
+
+We check the alignment rules with two small Murphi models in murphi/, run by
+``make model`` outside CI. murphi/lanes.m follows the messages: two striped
+lanes with framing removal, skew, lock loss and relock, and lanes that lock a
+meta-frame apart. murphi/aligner.m follows the aligner cycle by cycle: FIFO
+pointers and flags, the staging register and shared write port, the one-word
+lookahead, the three-phase row schedule, flushes and the phase-delayed free
+check. Both check that every row holds words of one stripe in stream order,
+that alignment is only declared on sync words of one meta-frame, and that
+after the last lane event the lanes align within one or two meta-frames. The
+pipeline model also checks that no write lands on a slot with a read pending.
+
+=================  ============================  ===========  ===========
+model              size                          states       run time
+=================  ============================  ===========  ===========
+lanes.m            MF 7, FIFO 2, skew 2          21,438       under 1 s
+aligner.m          FIFO 4, 6 words, skew 2       22,734,798   about 190 s
+=================  ============================  ===========  ===========
+
+Findings
+~~~~~~~~
+
+- A sync word passed on just before a lane loses lock can reach the FIFO after
+  lane_up falls, and hunting holds it. When the lanes relock it is taken as
+  the head of a later meta-frame and the lanes align across meta-frames. A
+  lane whose lane_up is low is therefore held flushed while hunting.
+- Flushing a lane that fills behind a held sync word only works while a
+  meta-frame, less the words in the skew window, carries more words than the
+  FIFO holds. At MF_LENGTH 128 this leaves room for about 61 extra skip words.
+- The full check against the undelayed read pointer lets a phase 2 write land
+  on a slot before its read. With the delayed pointer the early lane needs one
+  more slot, which the 32-word budget includes.
+- After a flush the delayed pointer still holds the old value for up to two
+  cycles, so a lane can look full with no sync word held. While hunting, a
+  write into a full FIFO flushes the lane and drops the word.
+
+Modelling choices
+~~~~~~~~~~~~~~~~~
+
+- lane_up and the lane's words may reach the aligner in either order, and only
+  the first word after a change may overtake it.
+- The aligner acts before the next lane event, since it decides every cycle.
+- SRAM addresses are registered beside the macro, so phase p is read p + 1
+  edges after the decision, and a write lands one edge after it is loaded.
+- Rows start at least three cycles apart, and a sync row can be dropped in
+  any cycle. Lanes send at most one word in three cycles on average, never
+  two in consecutive cycles.
+
+Not covered
+~~~~~~~~~~~
+
+Enable changes, bit errors in sync words, skip words that differ between
+lanes, more than two lanes, reset, and the egress mask are left out. The
+pipeline model has no Rumur liveness check, because it ran past five minutes.
+Its progress check is the bounded wait after the last lane event.
 
 Design decisions
 ----------------

@@ -12,6 +12,7 @@ module deskew_lane
   input  logic                word_ctrl,
   input  logic                word_sync,
   input  logic                enabled,
+  input  logic                up,             // lane_up, registered
   input  logic                write_turn,
 
   input  logic                hunting,
@@ -56,10 +57,12 @@ module deskew_lane
   logic full;
   logic accept;
   logic overflow;
+  logic held_flushed;
 
   // A word that meets a flush is dropped with the rest of the FIFO.
   assign attempt = staged_valid & write_turn;
-  assign accept = attempt & ~full & ~flush;
+  assign held_flushed = hunting & ~up;
+  assign accept = attempt & ~full & ~flush & ~held_flushed;
   assign overflow = attempt & full;
 
   always_ff @(posedge clk) begin
@@ -122,7 +125,10 @@ module deskew_lane
   assign behind_valid = behind_is_data | behind_is_sync;
   assign lane_advance = advance & enabled;
   assign discard = hunting & head_valid & (head_is_data | ~enabled) & ~advanced_last;
-  assign flush_lane = flush | (overflow & hunting);
+  // While hunting, a lane that is down is held flushed. A sync word passed on
+  // just before the lane lost lock can otherwise arrive late, be held at the
+  // head, and align with the other lanes' next meta-frame.
+  assign flush_lane = flush | held_flushed | (overflow & hunting);
   assign read_next = read_pointer + 1'b1;
 
   always_comb begin

@@ -14,6 +14,7 @@ module deskew_pair
   input  logic [1:0]             word_ctrl,
   input  logic [1:0]             word_sync,
   input  logic [1:0]             enabled,
+  input  logic [1:0]             up,
 
   input  logic                   hunting,
   input  logic                   flush,
@@ -52,6 +53,7 @@ module deskew_pair
     .word_ctrl     (word_ctrl[0]),
     .word_sync     (word_sync[0]),
     .enabled       (enabled[0]),
+    .up            (up[0]),
     .write_turn    (write_turn[0]),
     .hunting       (hunting),
     .flush         (flush),
@@ -80,6 +82,7 @@ module deskew_pair
     .word_ctrl     (word_ctrl[1]),
     .word_sync     (word_sync[1]),
     .enabled       (enabled[1]),
+    .up            (up[1]),
     .write_turn    (write_turn[1]),
     .hunting       (hunting),
     .flush         (flush),

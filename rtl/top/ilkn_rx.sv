@@ -247,6 +247,7 @@ module ilkn_rx
       .word_ctrl     ({lane_ctrl[LANE_B], lane_ctrl[LANE_A]}),
       .word_sync     ({lane_sync[LANE_B], lane_sync[LANE_A]}),
       .enabled       ({enable_mask[LANE_B], enable_mask[LANE_A]}),
+      .up            ({lanes_up[LANE_B], lanes_up[LANE_A]}),
       .hunting       (hunting),
       .flush         (flush),
       .advance       (advance),

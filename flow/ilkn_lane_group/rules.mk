@@ -24,8 +24,8 @@ GROUP_FLOORPLAN_INPUTS := $(GROUP_NETLIST) $(GROUP_SDC) $(GROUP_COMMON) \
   $(GROUP_FLOW)/settings.tcl $(GROUP_FLOW)/floorplan.tcl $(GROUP_FLOW)/pdn.tcl
 GROUP_PLACE_INPUTS := $(GROUP_SDC) $(GROUP_COMMON) flow/common/checks.tcl \
   $(GROUP_FLOW)/settings.tcl $(GROUP_FLOW)/place.tcl
-GROUP_CTS_INPUTS := $(GROUP_TIMING) flow/common/scan.tcl $(GROUP_FLOW)/cts.tcl
-GROUP_ROUTE_INPUTS := $(GROUP_TIMING) flow/common/routed_repair.tcl $(GROUP_FLOW)/route.tcl
+GROUP_CTS_INPUTS := $(GROUP_TIMING) $(GROUP_FLOW)/cts.tcl
+GROUP_ROUTE_INPUTS := $(GROUP_TIMING) flow/common/routed_repair.tcl flow/common/ports.tcl $(GROUP_FLOW)/route.tcl
 GROUP_FINISH_INPUTS := $(GROUP_TIMING) $(GROUP_FLOW)/finish.tcl flow/common/gds_merge.py
 GROUP_VIEWS_INPUTS := $(GROUP_TIMING) $(GROUP_FLOW)/views.tcl
 GROUP_ECO_INPUTS := $(GROUP_TIMING) flow/common/routed_repair.tcl $(GROUP_FLOW)/eco.tcl
@@ -89,17 +89,20 @@ $(GROUP_LAYOUT)/5_2_route.odb: $(GROUP_LAYOUT)/5_1_grt.odb $(GROUP_LAYOUT)/stamp
 	set -o pipefail; $(GROUP_ENV) ROUTE_STEP=detailed $(PNR) -exit $(GROUP_FLOW)/route.tcl \
 	  2>&1 | tee $(GROUP_LAYOUT)/logs/5_2_route.log || { rm -f $@; exit 1; }
 
-# The final database, its DEF and netlist come from one session.
+# The final database, its DEF and netlist come from one session. The files
+# beside the database get a recipe of their own, so that make reads their
+# new times before it judges the GDS.
 $(GROUP_LAYOUT)/final.odb: $(GROUP_LAYOUT)/5_2_route.odb $(GROUP_LAYOUT)/stamps/finish.sha
 	set -o pipefail; $(GROUP_ENV) $(PNR) -exit $(GROUP_FLOW)/finish.tcl \
 	  2>&1 | tee $(GROUP_LAYOUT)/logs/6_final.log || { rm -f $@; exit 1; }
 
 $(GROUP_LAYOUT)/final.def $(GROUP_LAYOUT)/final.v: $(GROUP_LAYOUT)/final.odb
+	@test -f $@
 
 # The cell layouts are merged by the open-source layout viewer, with the
 # platform's layer map, and the cells stay instances.
 GROUP_VTS := R L
-$(GROUP_LAYOUT)/final.gds: $(GROUP_LAYOUT)/final.def flow/common/gds_merge.py
+$(GROUP_LAYOUT)/final.gds: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/final.def flow/common/gds_merge.py
 	klayout -zz -r flow/common/gds_merge.py -rd def=$(GROUP_LAYOUT)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(GROUP_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \

@@ -1,6 +1,10 @@
 # SETUP
 set top_module ilkn_lane_group
 set corner slow
+# A timing view is written in a session of its own corner.
+if {[info exists ::env(VIEW)] && $::env(VIEW) in {SS TT FF}} {
+  set corner [dict get {SS slow TT typical FF fast} $::env(VIEW)]
+}
 set vt_flavours {R L}
 set extra_lefs {}
 set extra_libs {}
@@ -9,7 +13,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
 # FLOORPLAN
 set site_name asap7sc7p5t
 set lanes 6
-set target_utilization 0.58
+set target_utilization 0.56         ;# the trees and hold repair add about 2.5 points
 set die_width 77.76                 ;# 180 x 0.432 um, on the M3, M5 and site grids
 set height_step 2.16                ;# whole rail pairs and M4 tracks
 set core_margin 0.54
@@ -47,3 +51,43 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set place_density 0.64
 set place_seed 1
 set setup_margin 0
+
+# CLOCK TREE
+set timing_corners {slow fast}
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_max_skew 50
+set hold_margin 8
+set hold_pad_cell HB1xp67_ASAP7_75t_R
+set hold_pad_setup_room 45
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set clock_mux_name u_clock_mux.u_mux
+set clock_mux_pattern [string map {[ \\[ ] \\] %d *} $lane_prefix]$clock_mux_name
+set lane_tap_buffer BUFx12f_ASAP7_75t_L
+set port_clock_buffers {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_clock_delay_buffer BUFx4f_ASAP7_75t_L
+set port_clock_lead 52
+set core_delay_buffer BUFx4f_ASAP7_75t_L
+set core_delay_stages 4
+
+# ROUTING
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set unbuffered_ports {core_clk rx_clk* scan_en test_mode}
+set routing_adjustment 0.25
+set route_threads 8
+set routed_repair_rounds 3
+
+# FINISH
+# Fill follows the threshold of its row neighbours, so each flavour brings
+# its own fillers and decaps.
+set filler_cells {}
+set physical_cells [list $tap_cell]
+foreach vt $vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${base}_ASAP7_75t_$vt
+    lappend physical_cells ${base}_ASAP7_75t_$vt
+  }
+}

@@ -34,3 +34,52 @@ test-scan-shift:
 	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny
 	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken
 
+# CONTINUOUS INTEGRATION
+# The sign-off command judges the bench, mutants and constraints; the flow
+# runs the partition through placement, and its netlist is proved equal to
+# the RTL. Whole sign-off runs are outside CI (make signoff).
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks
+ci: ci-model ci-bench ci-flow ci-early ci-checks
+
+ci-model:
+	python3 -m pytest tests/test_model.py -q -p no:cacheprovider
+
+ci-bench:
+	$(SIGNOFF) run signoff/ilkn_rx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ilkn_rx
+	$(SIGNOFF) run signoff/ilkn_lane_group.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group
+
+ci-flow: synth place-group equiv-group
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/ilkn_lane_group.toml --early $(BUILD)/ilkn_lane_group/layout/3_place.def -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group.early
+	$(SIGNOFF) run signoff/ilkn_rx.toml --early $(BUILD)/ilkn_rx/synth/synth.v -j $(THREADS) --out $(CI_OUT)/ilkn_rx.early
+
+ci-checks: ci-flow
+	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
+	$(MAKE) test-floorplan test-fourstate test-scan-shift
+
+# BENCH
+# Our own runs of the top-level bench in Verilator, with stand-ins for the
+# kit cells that the RTL instantiates. The sign-off command runs the same
+# bench with its own cell models.
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+RTL_FILES := $(call design_files,design.json)
+
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/Vilkn_rx_tb
+	@mkdir -p $(BENCH_DIR)/logs
+	@for run in $(BENCH_RUNS); do \
+	  $< +test=$$run $(BENCH_ARGS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	  printf "%-20s %s\n" $$run "$$(grep -E '^BENCH (PASS|FAIL)|^FIGURE' $(BENCH_DIR)/logs/$$run.log | tail -2 | tr '\n' ' ')"; \
+	done
+
+$(BENCH_DIR)/obj/Vilkn_rx_tb: $(RTL_FILES) views/fakeregfile_64x64.sv tb/sim/asap7_cells.sv $(shell cat tb/bench.f)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
+	  -j $(THREADS) --top-module ilkn_rx_tb -Mdir $(@D) \
+	  tb/sim/asap7_cells.sv views/fakeregfile_64x64.sv $(RTL_FILES) $(shell cat tb/bench.f) > $(BENCH_DIR)/build.log 2>&1
+

@@ -199,7 +199,14 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload_pos"
+   "+test=workload_plus100",
+   "+test=workload_minus100",
+   "+test=resets",
+   "+test=reset_sweep",
+   "+test=errors",
+   "+test=registers",
+   "+test=review",
+   "+test=bit_order"
   ]
  },
  "spec": "doc/plan.rst",

@@ -102,7 +102,14 @@
   "seconds": 40,
   "instance": "dut.u_group_0",
   "plusargs": [
-   "+test=workload_pos"
+   "+test=workload_plus100",
+   "+test=workload_minus100",
+   "+test=resets",
+   "+test=reset_sweep",
+   "+test=errors",
+   "+test=registers",
+   "+test=review",
+   "+test=bit_order"
   ]
  },
  "spec": "doc/plan.rst",

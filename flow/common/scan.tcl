@@ -293,7 +293,13 @@ proc scan_stitch {chain_file} {
     lappend chain $flop
     set left [expr {$::scan_chains - [llength $chains]}]
     set share [expr {($remaining + $left - 1) / $left}]
-    if {$left > 1 && [llength $chain] >= $share && ![dict exists $first_stage $flop]} {
+    # Each chain starts on a core_clk flop where it can. Its scan input then
+    # needs hold padding only against the core tree, which the functional
+    # budget of that port leaves room for; an rx flop's does not.
+    set next [lindex $path [expr {$index + 1}]]
+    set next_core [expr {$next ne "" && [dict get $trees $next] eq $::scan_start_clock}]
+    set full [expr {[llength $chain] >= $::scan_chain_limit - 1}]
+    if {$left > 1 && [llength $chain] >= $share && ![dict exists $first_stage $flop] && ($next_core || $full)} {
       lappend chains $chain
       set remaining [expr {$remaining - [llength $chain]}]
       set chain {}

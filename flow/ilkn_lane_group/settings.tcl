@@ -37,6 +37,7 @@ set strap_m5_pitch 10.8
 # SCAN
 set scan_chains 12
 set scan_chain_limit 500
+set scan_start_clock core_clk
 set scan_enable_port scan_en
 set scan_mode_port test_mode
 set scan_in_port scan_in

@@ -37,7 +37,10 @@ proc report_top_utilization {stage} {
 # FLOORPLAN
 set site_name asap7sc7p5t
 set strip_min_rows 130              ;# an SRAM and 26 rows below it
-set target_utilization 0.52
+# The strip is sized well below the 52% limit. The SRAMs block M1 to M4 over
+# most of its height and every lane word runs sideways to its SRAM in the
+# rows under them. Global routing overflowed at 52%, 45% and 40%.
+set target_utilization 0.35
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 1.08                  ;# row keep-out on each SRAM side
@@ -58,7 +61,7 @@ set decision_fence_rows 20
 set decision_fence_util 0.5
 
 # PINS
-set north_layers {M5 M7}
+set north_layers {M7}                ;# M5 pins met the ends of the M5 straps at the edge
 set west_layers {M4 M6}
 set clock_pin_layer M7
 set pin_depth 0.3
@@ -96,6 +99,7 @@ proc bump_sites {net width height} {
 # SCAN
 set scan_chains 12                  ;# the top's own, on scan_in[11:0]
 set scan_chain_limit 500
+set scan_start_clock core_clk
 set scan_enable_port scan_en
 set scan_mode_port test_mode
 set scan_in_port scan_in
@@ -111,6 +115,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set place_pad 1
+set pin_band_height 4.32             ;# um above the partitions' north pins
+set pin_band_density 30             ;# percent of the band that cells may fill
 set setup_margin 0
 set pre_cts_margin_ps 30            ;# read by the constraints before the tree
 
@@ -124,3 +130,48 @@ set signal_activity 0.1
 set ir_budget_pct 2.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# CLOCK TREE
+set timing_corners {slow fast}
+set core_clock_port core_clk
+set core_mux u_core_clock_mux.u_mux
+set core_mux_select u_core_clock_mux.u_select_inv
+set register_mux u_reg_clock_mux.u_mux
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 30                ;# ps, where the tree builder takes a bound
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4f_ASAP7_75t_L
+set trunk_rows_above_partitions 3   ;# rows between the partitions' edge and the trunk buffers
+set trunk_max_delay_stages 12
+set partition_pin_slew 20          ;# ps, where the partitions' tree latency is read
+set register_tap_buffer BUFx6f_ASAP7_75t_L
+set hold_margin 8
+set hold_pad_cell HB2xp67_ASAP7_75t_R
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Registers of the decision loop, whose mutual skew the tree report shows:
+# the aligner, the head flags, the read pointers and the read enables and
+# addresses beside the SRAMs.
+set decision_loop_registers {^u_aligner\.|\.read_pointer\[|\.head_is_(sync|data)|\.u_ram\.read_(enable|address)_q}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set partition_routing_layers {M6 M7}
+# Capacity kept back for pin access, which the lower layers need most.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
+set route_threads 8
+set routed_repair_rounds 2
+
+# FINISH
+set filler_cells {}
+set physical_cells [list $tap_cell]
+foreach vt $vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${base}_ASAP7_75t_$vt
+    lappend physical_cells ${base}_ASAP7_75t_$vt
+  }
+}

@@ -57,11 +57,13 @@ module egress_mux
   // OUTPUT REGISTERS
   // egress_valid takes no reset of its own. It follows the same pipeline as
   // the data, so the two fall together when a core reset cuts a row.
+  // egress_aligned falls only once the last row started while aligned has
+  // left, so that no valid phase is seen with it low.
   always_ff @(posedge clk) begin
     if (reset)
       egress_aligned <= 1'b0;
     else
-      egress_aligned <= aligned;
+      egress_aligned <= aligned | start | (|started);
   end
 
   always_ff @(posedge clk) begin

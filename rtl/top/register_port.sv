@@ -139,11 +139,13 @@ module register_port
   logic [GROUPS-1:0]       csr_ack_q;
   logic [GROUPS-1:0][31:0] csr_rdata_q;
 
+  // core_read_data keeps its value through a core reset. The register side
+  // can still see the done of an access that the reset caught, and takes
+  // the data with it.
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       core_state <= CORE_IDLE;
       done <= 1'b0;
-      core_read_data <= '0;
     end else begin
       case (core_state)
         CORE_IDLE: begin

@@ -293,13 +293,7 @@ proc scan_stitch {chain_file} {
     lappend chain $flop
     set left [expr {$::scan_chains - [llength $chains]}]
     set share [expr {($remaining + $left - 1) / $left}]
-    # Each chain starts on a core_clk flop where it can. Its scan input then
-    # needs hold padding only against the core tree, which the functional
-    # budget of that port leaves room for; an rx flop's does not.
-    set next [lindex $path [expr {$index + 1}]]
-    set next_core [expr {$next ne "" && [dict get $trees $next] eq $::scan_start_clock}]
-    set full [expr {[llength $chain] >= $::scan_chain_limit - 1}]
-    if {$left > 1 && [llength $chain] >= $share && ![dict exists $first_stage $flop] && ($next_core || $full)} {
+    if {$left > 1 && [llength $chain] >= $share && ![dict exists $first_stage $flop]} {
       lappend chains $chain
       set remaining [expr {$remaining - [llength $chain]}]
       set chain {}
@@ -309,6 +303,16 @@ proc scan_stitch {chain_file} {
   if {[dict exists $first_stage [lindex $chain end]]} {
     error "scan stitch: the last chain ends on a first stage"
   }
+
+  # Each chain starts with its core_clk flops. Its scan input then needs hold
+  # padding only against the core tree, which the functional budget of that
+  # port leaves room for; an rx flop's does not. A second stage stays behind
+  # its first stage, since both are on one tree.
+  set chains [lmap chain $chains {
+    set early [lmap flop $chain { expr {[dict get $trees $flop] eq $::scan_start_clock ? $flop : [continue]} }]
+    set late [lmap flop $chain { expr {[dict get $trees $flop] ne $::scan_start_clock ? $flop : [continue]} }]
+    concat $early $late
+  }]
 
   # wire each chain
   set db [ord::get_db]

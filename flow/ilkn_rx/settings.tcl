@@ -150,6 +150,7 @@ set partition_pin_slew 20          ;# ps, where the partitions' tree latency is 
 set register_tap_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 8
 set hold_pad_cell HB2xp67_ASAP7_75t_R
+set hold_pad_setup_room 45           ;# ps of setup slack that a hold pad may take
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Registers of the decision loop, whose mutual skew the tree report shows:

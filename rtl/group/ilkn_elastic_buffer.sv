@@ -77,6 +77,15 @@ module ilkn_elastic_buffer
     end
   end
 
-  no_overflow : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0) !(write_valid && full));
+  // The checks wait for the first reset, because the state is arbitrary
+  // before it. The flop has no other load and leaves no cell in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset)
+      checks_armed <= 1'b1;
+  end
+
+  no_overflow : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0 || checks_armed !== 1'b1) !(write_valid && full));
 
 endmodule

@@ -88,6 +88,15 @@ module ilkn_gearbox (
   end
 
   // A slip comes only in the cycle after a block, never with a take.
-  slip_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(slip && take));
+  // The checks wait for the first reset, because the state is arbitrary
+  // before it. The flop has no other load and leaves no cell in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  slip_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1) !(slip && take));
 
 endmodule

@@ -285,16 +285,25 @@ module deskew_lane
     advance_before <= advance;
   end
 
-  staging_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because the state is arbitrary
+  // before it. The flop has no other load and leaves no cell in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  staging_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     !(word_valid && staged_valid && !attempt));
 
-  head_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  head_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     head_valid == (write_pointer != read_pointer));
 
-  behind_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  behind_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     advanced_last || advance_before || behind_valid == behind_stored);
 
-  single_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  single_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     !(lane_advance && (flush_lane || discard || advanced_last || advance_before || !head_valid)));
 
 endmodule

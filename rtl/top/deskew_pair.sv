@@ -129,7 +129,16 @@ module deskew_pair
   );
 
   // CHECKS
-  one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because the state is arbitrary
+  // before it. The flop has no other load and leaves no cell in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     !(read_request[0] && read_request[1]));
 
 endmodule

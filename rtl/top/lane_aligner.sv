@@ -131,7 +131,16 @@ module lane_aligner
   end
 
   // CHECKS
-  decision_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because the state is arbitrary
+  // before it. The flop has no other load and leaves no cell in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  decision_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
     advance |-> aligned && quiet == 2'd0 && !flush);
 
 endmodule

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that reached a stage we judged. Times are at SS with the
+functional constraints unless a row says otherwise; hold is the worst over
+SS and FF. Setup and hold are in ps, area in um2 of standard cells (SRAMs
+apart), overflow in global-route edges, DRC in markers that sign-off judges.
+
+============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
+run                           commit     stage reached    setup WNS   setup TNS  hold WNS    overflow  DRC    area    note
+============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
+group synthesis               e1f1d95    netlist          +1 (est.)   0          n/a         n/a       n/a    3,659   22,890 cells, 5,908 flops
+top synthesis                 e1f1d95    netlist          +1 (est.)   0          n/a         n/a       n/a    3,143   21,190 cells, 5,886 flops
+group first placement         e0f918f    detailed place   +97.8       0          -9.4        0         n/a    4,164   58.3% (over 58%), ideal clocks
+top first placement           a1876ec    detailed place   +54.9       0          +12.5       n/a       n/a    3,570   development netlist, 54.0%
+top first-grid IR             a1876ec    floorplan grid   n/a         n/a        n/a         n/a       n/a    n/a     1.88% VDD, 0.49% VSS (estimate)
+group sign-off 1              32fd1cb    routed, GDS      n/a         n/a        n/a         0         0      4,313   19 unbuffered ports, rx_clk_4 port skew
+group sign-off 2              32fd1cb    routed, GDS      +13.9       0          -26.9       0         0      4,313   shift hold on scan_in[9]
+group sign-off 3              cda2f76    routed, GDS      +74.1       0          +4.0        0         0      4,281   gatesim, mutants 24/30, record
+============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
+
+Records of the runs that decided something are in this folder.

@@ -6,6 +6,7 @@ EQUIV ?= eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow
 PRE_CTS_MARGIN_PS ?= 30
+PNR_HOOKS ?= $(ROOT)/tools/hooks
 
 # LIBRARIES
 # Slow corner. Logic maps to RVT and LVT; flops and clock cells come from the

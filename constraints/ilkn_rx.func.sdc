@@ -53,6 +53,14 @@ set_case_analysis 0 [get_ports scan_clk]
 # timing) through it. Every clock mux passes only its functional clock.
 set_disable_timing -from B1 -to Y [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_mux]
 
+# Each partition gates its scan outputs with test_mode, so they are 0 in
+# functional mode. Their timing views are written in functional mode and
+# carry no arc to these pins, which would otherwise leave the top's scan_out
+# ports unconstrained.
+if {!$flat_partitions} {
+    set_case_analysis 0 [get_pins u_group_*/scan_out*]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -52,3 +52,32 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.done"]
+reason = "the register port's request and done levels, one bit each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.write_q", "u_register_port.address_q", "u_register_port.write_data_q"]
+reason = "request fields held in reg_clk from the rise of request until the port is idle, taken in core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.core_read_data"]
+reason = "read data held in core_clk while done is high, taken in reg_clk on the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_reset_sync.stage", "u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "outside resets, asserted at once and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "test mode holds every reset synchronizer output inactive, so no raw reset reaches a flop in shift"

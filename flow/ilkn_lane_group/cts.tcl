@@ -31,10 +31,14 @@ puts "clock muxes: [llength $test_inputs] test inputs taken off $core_clock"
 # CLOCK TREES
 # Clock wires are estimated on M5, where the router takes the trunks, in
 # place of the platform's mean of all layers.
+# The bound on skew is an option of the tree builder alone, so the tools'
+# hook adds it to clock_tree_options.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+set clock_tree_options {}
+run_hook clock_tree_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
 # EARLY PORT REGISTERS
 # SerDes hold at the 120 ps minimum input delay needs the input registers

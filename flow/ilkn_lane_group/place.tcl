@@ -13,8 +13,10 @@ if {$step eq "global"} {
 
   # Timing weights the nets, but the netlist is left alone here, because new
   # buffers would join no lane region and find no free rows.
-  global_placement -timing_driven -density $place_density -random_seed $place_seed \
-    -keep_resize_below_overflow 0
+  set global_placement_options {}
+  run_hook global_placement_options
+  global_placement -timing_driven -density $place_density \
+    -keep_resize_below_overflow 0 {*}$global_placement_options
 
   # The lane regions only guide global placement. They are released here so
   # that repair buffers and lockup latches can be placed anywhere.

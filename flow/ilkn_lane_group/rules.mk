@@ -1,6 +1,5 @@
 # LAYOUT OF ilkn_lane_group
 
-PNR_HOOKS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 GROUP_LAYOUT := $(BUILD)/ilkn_lane_group/layout

@@ -170,8 +170,9 @@ scan_swap
 report_top_utilization floorplan
 
 # SERDES PINS
-# Each of the top's SerDes ports sits on the die edge exactly under the
-# partition pin that it feeds, on the same layer.
+# Each of the top's SerDes ports is drawn exactly over the partition pin
+# that it feeds, on the same layer. A larger shape would reach into the
+# partition's obstruction, which the router counts as a short.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} $name]} {
@@ -180,18 +181,27 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $group_master} {
       set box [$iterm getBBox]
-      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
-        -location [list $x [expr {$pin_depth / 2}]] -pin_size [list [um [$box dx]] $pin_depth]
+        -location [list [um [$box xCenter]] [um [$box yCenter]]] -pin_size [list [um [$box dx]] [um [$box dy]]]
     }
   }
 }
 
 # CORE CLOCK PIN
+# The pin takes the layer's own width, since the width table allows no other
+# below 0.16 um, and sits on the track nearest the centre.
+set clock_layer [$tech findLayer $clock_pin_layer]
+set clock_pin_width [um [$clock_layer getWidth]]
+set clock_pin_x 0
+foreach track [[$block findTrackGrid $clock_layer] getGridX] {
+  if {abs($track - $die_width / 2 * $dbu) < abs($clock_pin_x - $die_width / 2 * $dbu)} {
+    set clock_pin_x $track
+  }
+}
 place_pin -pin_name core_clk -layer $clock_pin_layer \
-  -location [list [expr {$die_width / 2}] [expr {$die_height - $pin_depth / 2}]] \
-  -pin_size [list 0.064 $pin_depth]
+  -location [list [um $clock_pin_x] [expr {$die_height - $pin_depth / 2}]] \
+  -pin_size [list $clock_pin_width $pin_depth]
 
 # EGRESS PINS
 # Slots 0 to 3 leave between clusters 1 and 2, slots 4 to 7 between clusters 2
@@ -204,9 +214,11 @@ proc slot_ports {slot} {
   lappend ports "egress_ctrl\[$slot\]" "egress_mask\[$slot\]"
   return $ports
 }
+# The 266 pins of four slots left the router no room in the 11.5 um channel,
+# so they spread over the SRAM on either side of it, on M7 alone.
 proc gap_after {cluster} {
-  set west [lindex [dict get $::cluster_edges $cluster] 1]
-  set east [lindex [dict get $::cluster_edges [expr {$cluster + 1}]] 0]
+  set west [expr {[lindex [dict get $::cluster_edges $cluster] 1] - $::sram_width}]
+  set east [expr {[lindex [dict get $::cluster_edges [expr {$cluster + 1}]] 0] + $::sram_width}]
   return $west-$east
 }
 for {set slot 0} {$slot < 8} {incr slot} {

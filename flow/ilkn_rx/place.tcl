@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/$level/timing.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -71,16 +72,6 @@ proc drop_repeaters {cells registers} {
   return $kept
 }
 
-proc registers_named {pattern} {
-  set found {}
-  foreach cell [all_registers -cells] {
-    if {[regexp $pattern [get_full_name $cell]]} {
-      lappend found $cell
-    }
-  }
-  return $found
-}
-
 proc stage_setup {} {
   finish_setup
   # The platform's clock wire value is far above M5's, where the trunk and
@@ -101,6 +92,35 @@ if {$step eq "global"} {
   foreach bterm [$block getBTerms] {
     if {[regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} [$bterm getName]]} {
       [$bterm getNet] setDoNotTouch 1
+    }
+  }
+
+  # PARTITION PIN BAND
+  # Every lane word leaves its partition through the north pins and turns
+  # towards its SRAM in the rows just above them. A band of partial blockage
+  # there keeps most of the cells away, so that the turns find tracks. It
+  # holds for global placement alone, since the fixed taps under it would
+  # fail the placement checks.
+  set group_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_master} {
+      set group_top [expr {max($group_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set band [odb::dbBlockage_create $block [$die xMin] $group_top [$die xMax] \
+    [expr {$group_top + round($pin_band_height * $dbu)}]]
+  $band setMaxDensity $pin_band_density
+
+  # ROWS ABOVE THE SRAMS
+  # A cell in the few rows between an SRAM and the north edge can reach its
+  # wires only sideways, so global placement leaves these rows empty.
+  set sram_blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+      $blockage setSoft
+      lappend sram_blockages $blockage
     }
   }
 
@@ -171,6 +191,10 @@ if {$step eq "global"} {
   # are stitched, because a flop resized here would drop out of them.
   global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad -keep_resize_below_overflow 0
+  odb::dbBlockage_destroy $band
+  foreach blockage $sram_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
 
   # The chains are stitched on the placed flops, and the lockup latches and
   # scan output gates sit at their flops until detailed placement.

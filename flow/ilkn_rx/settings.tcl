@@ -4,8 +4,8 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set vt_flavours {R L}
 set sram_master fakeregfile_64x64
 set group_master ilkn_lane_group
-set extra_lefs [list $platform_dir/lef/$sram_master.lef $::env(GROUP_LEF)]
-set extra_libs [list $platform_dir/lib/NLDM/$sram_master.lib $::env(GROUP_LIB)]
+set extra_lefs [list $::env(PLATFORM_DIR)/lef/$sram_master.lef $::env(GROUP_LEF)]
+set extra_libs [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $::env(GROUP_LIB)]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
 
 # Utilization at the top: its own cells, taps and SRAMs over the core less

@@ -203,8 +203,10 @@ module register_port
       end
     end
 
+    // A partition register is at most 22 bits wide and its upper read
+    // bits are tied to 0, so they are not taken.
     always_ff @(posedge core_clock) begin
-      csr_rdata_q[index] <= csr_rdata[index];
+      csr_rdata_q[index] <= {10'd0, csr_rdata[index][21:0]};
       if (selected) begin
         csr_addr[index] <= core_address[7:0];
         csr_wdata[index] <= core_write_data;

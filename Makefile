@@ -83,3 +83,18 @@ $(BENCH_DIR)/obj/Vilkn_rx_tb: $(RTL_FILES) views/fakeregfile_64x64.sv tb/sim/asa
 	  -j $(THREADS) --top-module ilkn_rx_tb -Mdir $(@D) \
 	  tb/sim/asap7_cells.sv views/fakeregfile_64x64.sv $(RTL_FILES) $(shell cat tb/bench.f) > $(BENCH_DIR)/build.log 2>&1
 
+# SIGN-OFF
+# Every level is rebuilt from this checkout, the partition first because the
+# top reads its views, then the sign-off command judges each level.
+.PHONY: signoff signoff-group signoff-top
+signoff: signoff-group signoff-top
+
+signoff-group: synth-group
+	$(MAKE) final-group views-group
+	$(SIGNOFF) run signoff/ilkn_lane_group.toml -j $(THREADS) --out $(BUILD)/signoff/ilkn_lane_group
+
+signoff-top: synth-top signoff-group
+	$(MAKE) final-top
+	$(SIGNOFF) run signoff/ilkn_rx.toml -j $(THREADS) --out $(BUILD)/signoff/ilkn_rx
+	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
+

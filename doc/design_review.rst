@@ -5,10 +5,10 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case, and the plan was
 changed to remove it. No requirement was eased. R1 to R13 come from the
 first review. S1 to S3 were found on a second reading of the plan, when it
-was written out as the specification.
+was written out as the specification, and S4 by the lane protocol model.
 
-The last column names the test or run that must cover each finding. None of
-them has run yet.
+The last column names the test or run that must cover each finding. What
+has run is listed under "Status" below the table.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +150,29 @@ them has run yet.
        20 ps of mutual skew, about 775 ps in total, and the loop is timed
        before clock tree synthesis with 30 ps of extra uncertainty.
      - Placed and routed timing of the decision path.
+   * - S4
+     - A lane loses lock just after passing on a sync word. The word reaches
+       the deskew FIFO after lane_up falls and is held while hunting, and
+       after relock the lanes align on sync words of two meta-frames.
+     - high
+     - While hunting, a lane that is enabled but not up is held flushed and
+       drops arriving words.
+     - Lane protocol model; testbench lock-loss and relock runs.
+
+Status
+------
+
+- Testbench runs cover R1 at MF_LENGTH 128 (the 8,192 case takes about
+  180 s and is not among the runs; the review run passes at 4,096), R2, R5,
+  R6, R7, R12, S1, S2 and S4, and all pass.
+- The protocol models cover R1, R12 and S4 and pass.
+- R3 and R11: routed hold of the partition passes at SS, TT and FF in both
+  modes at sign-off; the top's routed hold passes in its slack run.
+- S3: the routed top meets the decision path by 96.6 ps at SS, with the
+  loop's 340 registers within 14.2 ps of each other (the top flow's report).
+- R4: the partition's sign-off IR drop is 0.443%; the top's is an estimate
+  on its first grid (1.88%), and its sign-off run is open.
+- R13: the first synthesis set the partition at 77.76 x 99.36 um.
 
 The reference model's tests (``tests/test_model.py``) decode the lane vectors
 with both bit orders and check the lock, scrambler and CRC32 rules. They

@@ -1,7 +1,8 @@
 # TOOLS
 SYNTH ?= gatesyn
 PNR ?= laypnr
-SIM ?= poppy
+SIM ?= poppy sim
+SIM_FLAGS ?= -nospecify --threads $(THREADS)
 EQUIV ?= eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow

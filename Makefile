@@ -28,11 +28,13 @@ fourstate: $(BUILD)/ilkn_lane_group/synth/synth.v $(BUILD)/ilkn_rx/synth/synth.v
 
 test-fourstate: $(BUILD)/ilkn_lane_group/synth/synth.v
 	python3 scripts/fourstate/cut_reset.py $< $(BUILD)/checks/fourstate/cut_group.v 'g_lane[1].u_lane.u_reset.u_reset_sync.stage'
-	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/fourstate/run_fourstate.py ilkn_lane_group --netlist $(BUILD)/checks/fourstate/cut_group.v --out $(BUILD)/checks/fourstate/cut_group
+	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/fourstate/run_fourstate.py ilkn_lane_group --netlist $(BUILD)/checks/fourstate/cut_group.v --out $(BUILD)/checks/fourstate/cut_group > $(BUILD)/checks/fourstate/cut_group.out 2>&1
+	grep -q "FOURSTATE FAIL: control outputs unknown" $(BUILD)/checks/fourstate/cut_group.out
 
 test-scan-shift:
 	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny
-	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken
+	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken > $(BUILD)/checks/scan/tiny_broken.out 2>&1
+	grep -q "chain 1: FAIL" $(BUILD)/checks/scan/tiny_broken.out
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, mutants and constraints; the flow
@@ -59,7 +61,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	$(MAKE) test-floorplan test-fourstate test-scan-shift
+	$(MAKE) fourstate test-floorplan test-fourstate test-scan-shift
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the

@@ -18,6 +18,7 @@ all: synth
 check-floorplan:
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
+	$(MAKE) clock-report
 
 test-floorplan:
 	python3 tests/cases/floorplan/run_cases.py $(BUILD)/checks/floorplan_cases
@@ -61,7 +62,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	$(MAKE) fourstate test-floorplan test-fourstate test-scan-shift
+	$(MAKE) fourstate test-floorplan test-fourstate test-scan-shift test-clock-report
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the
@@ -99,4 +100,28 @@ signoff-top: synth-top signoff-group
 	$(MAKE) final-top
 	$(SIGNOFF) run signoff/ilkn_rx.toml -j $(THREADS) --out $(BUILD)/signoff/ilkn_rx
 	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
+
+# GRAY BUSES AND CLOCK TREES
+CLOCK_REPORT_DIR := $(BUILD)/clock_report
+CLOCK_REPORT_INPUTS := $(BUILD)/ilkn_lane_group/layout/final.def $(BUILD)/ilkn_lane_group/layout/final.spef \
+  $(BUILD)/ilkn_rx/layout/final.def $(BUILD)/ilkn_rx/layout/final.spef \
+  $(BUILD)/ilkn_lane_group/views/ilkn_lane_group.lef \
+  $(BUILD)/ilkn_lane_group/views/ilkn_lane_group_SS.lib $(BUILD)/ilkn_lane_group/views/ilkn_lane_group_FF.lib
+
+.PHONY: clock-report test-clock-report
+clock-report: $(CLOCK_REPORT_INPUTS)
+	python3 scripts/clock_report.py --corner SS --build $(BUILD) --out $(CLOCK_REPORT_DIR) --threads $(THREADS)
+	python3 scripts/clock_report.py --corner FF --build $(BUILD) --out $(CLOCK_REPORT_DIR) --threads $(THREADS)
+
+# A lane whose write pointer bit 1 takes a detour and whose read pointer bit 2
+# has no synchronizer must fail on both.
+test-clock-report:
+	@mkdir -p $(CLOCK_REPORT_DIR)/gray_detour
+	! python3 scripts/clock_report.py --corner SS --levels group --threads $(THREADS) \
+	  --group-netlist tests/cases/clock_report/gray_detour.v --group-module gray_detour \
+	  --group-sdc tests/cases/clock_report/gray_detour.sdc --no-group-spef \
+	  --out $(CLOCK_REPORT_DIR)/gray_detour > $(CLOCK_REPORT_DIR)/gray_detour.out 2>&1
+	grep -q "^FAIL  gray spread g_lane\[0\].u_lane.u_elastic_buffer.write_gray " $(CLOCK_REPORT_DIR)/gray_detour.out
+	grep -q "^FAIL  gray g_lane\[0\].u_lane.u_elastic_buffer.read_gray\[2\] .*reaches 0 first synchronizer stages" $(CLOCK_REPORT_DIR)/gray_detour.out
+	grep -q "^3 passed, 3 failed" $(CLOCK_REPORT_DIR)/gray_detour.out
 

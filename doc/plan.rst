@@ -459,6 +459,32 @@ top's 5,720 um2 of cells and macros at 52%. At 2.5:1 the core is about
 top it is the top's own cells and the SRAMs over the core less the
 partitions' footprints.
 
+Outline from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 22,890 cells and 5,908 flops a partition and 21,292
+cells and 5,886 flops at the top (partitions apart), against 28,000 and
+15,000 planned. The top holds more than planned because every deskew word,
+flag and SRAM input is a flop with an enable. The layouts then set the
+outline:
+
+==================  ==================  ==========================================
+level               size                reason
+==================  ==================  ==========================================
+partition           77.76 x 99.36 um    56% at floorplan, so that the tree, hold and
+                                        port buffers end at 57.3% (limit 58%);
+                                        the width lies on the M3, M5 and site grids
+top                 311.04 x 158.22 um  four partitions of 77.76 um side by side,
+                                        and a north strip of 58.86 um
+==================  ==================  ==========================================
+
+The north strip is sized at 35% of the top's own cells and SRAMs, not 52%.
+At 52%, 45% and 40% global routing overflowed, because the SRAMs block M1
+to M4 over most of the strip and every lane word turns sideways above the
+partition pins towards its SRAM. The outline is therefore about 2:1 instead
+of 2.5:1, and the band between the partitions and the SRAMs is about 30 um
+wide, over the 12 um limit for plain channels. Both stand as open items.
+
 Placement
 ~~~~~~~~~
 

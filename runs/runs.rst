@@ -17,6 +17,8 @@ top first-grid IR             a1876ec    floorplan grid   n/a         n/a       
 group sign-off 1              32fd1cb    routed, GDS      n/a         n/a        n/a         0         0      4,313   19 unbuffered ports, rx_clk_4 port skew
 group sign-off 2              32fd1cb    routed, GDS      +13.9       0          -26.9       0         0      4,313   shift hold on scan_in[9]
 group sign-off 3              cda2f76    routed, GDS      +74.1       0          +4.0        0         0      4,281   gatesim, mutants 24/30, record
+group sign-off 4 (recorded)   b6f3b84    routed, GDS      +74.1       0          +4.0        0         0      4,281   mutants 24/30 only
+top final (flow report)       b6f3b84    routed, GDS      +30.0       0          +7.6        0         n/a    n/a     core_clk at SS; strip at 35%
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder.

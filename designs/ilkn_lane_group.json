@@ -109,7 +109,11 @@
    "+test=errors",
    "+test=registers",
    "+test=review",
-   "+test=bit_order"
+   "+test=bit_order",
+   "+test=lock_losses",
+   "+test=mf_length",
+   "+test=overflow",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/plan.rst",

@@ -66,6 +66,11 @@ set_output_delay {*}$outside -min 0 $other_outputs
 # test mode holds inactive. They are given to scan_clk at zero delay, so that
 # no input is left unclocked, and the bounds below replace that timing.
 set_input_delay -clock scan_clk 0 [get_ports {core_rst_n reg_rst_n rx_rst_n}]
+# With the partitions as macros, rx_rst_n reaches only their pins, which hold
+# no check in shift mode, so it takes the tester's budget of the other inputs.
+if {!$flat_partitions} {
+    set_input_delay -clock scan_clk -max 3000 [get_ports rx_rst_n]
+}
 
 # Asynchronous reset of the core domain, synchronized once at the top.
 set_max_delay 600 -ignore_clock_latency -from [get_ports core_rst_n]
@@ -81,8 +86,9 @@ if {$flat_partitions} {
     set_max_delay 600 -ignore_clock_latency -from [get_ports rx_rst_n]
 } else {
     # Raw rx reset to the partitions' pins, about 300 um from the west edge at
-    # the farthest. The partitions bound their own share at 250 ps.
-    set_max_delay 350 -ignore_clock_latency -from [get_ports rx_rst_n] -to [get_pins u_group_*/rx_rst_n]
+    # the farthest, which are its only loads at the top. The partitions bound
+    # their own share at 250 ps.
+    set_max_delay 350 -ignore_clock_latency -from [get_ports rx_rst_n]
 }
 # Removal is not checked on an asynchronous input.
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -81,14 +81,11 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Removal is not checked on an asynchronous input.
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# With the partitions as macros the raw rx reset reaches only their pins,
+# which hold no check in shift mode, so it is bounded only in flat timing.
 if {$flat_partitions} {
     # Raw rx reset to every lane's reset synchronizer inside the partitions.
     set_max_delay 600 -ignore_clock_latency -from [get_ports rx_rst_n]
-} else {
-    # Raw rx reset to the partitions' pins, about 300 um from the west edge at
-    # the farthest, which are its only loads at the top. The partitions bound
-    # their own share at 250 ps.
-    set_max_delay 350 -ignore_clock_latency -from [get_ports rx_rst_n]
+    # Removal is not checked on an asynchronous input.
+    set_false_path -hold -from [get_ports rx_rst_n]
 }
-# Removal is not checked on an asynchronous input.
-set_false_path -hold -from [get_ports rx_rst_n]

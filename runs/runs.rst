@@ -18,7 +18,9 @@ group sign-off 1              32fd1cb    routed, GDS      n/a         n/a       
 group sign-off 2              32fd1cb    routed, GDS      +13.9       0          -26.9       0         0      4,313   shift hold on scan_in[9]
 group sign-off 3              cda2f76    routed, GDS      +74.1       0          +4.0        0         0      4,281   gatesim, mutants 24/30, record
 group sign-off 4 (recorded)   b6f3b84    routed, GDS      +74.1       0          +4.0        0         0      4,281   mutants 24/30 only
+group sign-off 5 (recorded)   f73dab6    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; mutants 26/30, 18/20
 top final (flow report)       b6f3b84    routed, GDS      +30.0       0          +7.6        0         n/a    n/a     core_clk at SS; strip at 35%
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
-Records of the runs that decided something are in this folder.
+Records of the runs that decided something are in this folder, with the
+summary lines of the sign-off runs (``*-signoff-*.txt``).

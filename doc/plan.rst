@@ -485,6 +485,15 @@ partition pins towards its SRAM. The outline is therefore about 2:1 instead
 of 2.5:1, and the band between the partitions and the SRAMs is about 30 um
 wide, over the 12 um limit for plain channels. Both stand as open items.
 
+Proposed freeze
+~~~~~~~~~~~~~~~
+
+We propose to freeze the RTL at e43159c, the last commit that changed rtl/,
+whose partition has passed sign-off. The outline that joins the limits at
+the freeze is the one the layouts set: a partition of 77.76 x 99.36 um
+(die_area_um2 7,726.2) and a die of 311.04 x 158.22 um (die_area_um2
+49,212.7). The top's strip height stays open with the routing of its strip.
+
 Placement
 ~~~~~~~~~
 

@@ -38,6 +38,9 @@ clock-tree report on those layouts, "top 6" the top's sign-off run (f73dab6).
 | line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | bench |
 | mutants caught | 26/30, 14/20 | 26/30, 18/20 | 28/30, 19/20 | group 5, bench mutant run |
 
+RTL freeze is proposed at e43159c, with the outline of the plan ("Proposed
+freeze"): partition 77.76 x 99.36 um, die 311.04 x 158.22 um.
+
 ## Open items
 
 signoff/pending lists each with its figure. In short:

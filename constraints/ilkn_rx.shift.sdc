@@ -69,7 +69,7 @@ set_input_delay -clock scan_clk 0 [get_ports {core_rst_n reg_rst_n rx_rst_n}]
 # With the partitions as macros, rx_rst_n reaches only their pins, which hold
 # no check in shift mode, so it takes the tester's budget of the other inputs.
 if {!$flat_partitions} {
-    set_input_delay -clock scan_clk -max 3000 [get_ports rx_rst_n]
+    set_input_delay {*}$outside -max 3000 [get_ports rx_rst_n]
 }
 
 # Asynchronous reset of the core domain, synchronized once at the top.

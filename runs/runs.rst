@@ -19,6 +19,7 @@ group sign-off 2              32fd1cb    routed, GDS      +13.9       0         
 group sign-off 3              cda2f76    routed, GDS      +74.1       0          +4.0        0         0      4,281   gatesim, mutants 24/30, record
 group sign-off 4 (recorded)   b6f3b84    routed, GDS      +74.1       0          +4.0        0         0      4,281   mutants 24/30 only
 group sign-off 5 (recorded)   f73dab6    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; mutants 26/30, 18/20
+top sign-off 1 (recorded)     f73dab6    routed, GDS      +31.9       0          +7.7        0         1,994  3,143   FAIL on one sdc item; DRC on grid open
 top final (flow report)       b6f3b84    routed, GDS      +30.0       0          +7.6        0         n/a    n/a     core_clk at SS; strip at 35%
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 

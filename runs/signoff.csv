@@ -18,7 +18,7 @@ ilkn_rx,cell_area_um2,5165.42
 ilkn_rx,core_area_um2,18139.9
 ilkn_rx,die_area_um2,49212.7
 ilkn_rx,excepted_endpoints,186
-ilkn_rx,exceptions,24
+ilkn_rx,exceptions,22
 ilkn_rx,hold_slack_ns,0.007657
 ilkn_rx,max_delays_ns,0.95
 ilkn_rx,period_ns,0.8333

@@ -12,9 +12,10 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 **Status: not signed off.** The partition `ilkn_lane_group` has SIGNOFF PASS
 (run 5, commit f73dab6). The top's first whole sign-off run (f73dab6) ends in
-SIGNOFF FAIL on one constraint item, since mended in the SDC and checked by
-an `--only sdc` run, and leaves DRC on its power grid and three items of the
-checks open (below).
+SIGNOFF FAIL on one constraint item, since mended in the SDC (the following
+`--only sdc,constrained,exceptions` run passes sdc and exceptions, summary in
+runs/top-sdc-check.txt), and leaves DRC on its power grid and three items of
+the checks open (below).
 
 ## Targets and results
 

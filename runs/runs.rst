@@ -14,6 +14,8 @@ top synthesis                 e1f1d95    netlist          +1 (est.)   0         
 group first placement         e0f918f    detailed place   +97.8       0          -9.4        0         n/a    4,164   58.3% (over 58%), ideal clocks
 top first placement           a1876ec    detailed place   +54.9       0          +12.5       n/a       n/a    3,570   development netlist, 54.0%
 top first-grid IR             a1876ec    floorplan grid   n/a         n/a        n/a         n/a       n/a    n/a     1.88% VDD, 0.49% VSS (estimate)
+top routing at 52/45/40%      e43159c    global route     n/a         n/a        n/a         overflow  n/a    n/a     strip resized to 35%
+top flow, real views          e43159c    routed           -388.8      -16,136    n/a         0         n/a    n/a     scan_out timed rx to core; fixed
 group sign-off 1              32fd1cb    routed, GDS      n/a         n/a        n/a         0         0      4,313   19 unbuffered ports, rx_clk_4 port skew
 group sign-off 2              32fd1cb    routed, GDS      +13.9       0          -26.9       0         0      4,313   shift hold on scan_in[9]
 group sign-off 3              cda2f76    routed, GDS      +74.1       0          +4.0        0         0      4,281   gatesim, mutants 24/30, record

@@ -8,8 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 carries the supply from the bumps along the strips. Each bump column has
 # a group of M9 straps of its own net, VDD centred at odd multiples of half
 # the bump pitch and VSS at the even ones, so that each pad lies on straps of
-# its net only. M8 alternates the nets at a pitch that leaves a strap of
-# either net under every pad, so that pdngen trims no M9 strap short of it.
+# its net only. The pads themselves belong to the chip and are not drawn: M9
+# is limited to 2 um in width. M8 alternates the nets at a pitch that leaves
+# a strap of either net under every pad, so that pdngen trims no M9 strap
+# short of it. The M5 to M8 via stacks keep M6 and M7 free for signals; M8
+# stays narrow because each stack lands a pad of its width on M6, whose
+# height is limited to 0.64 um.
 set half_pitch [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -17,10 +21,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.6
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -starts_with POWER \
   -offset [expr {$m8_pitch - $m8_width / 2}] -spacing [expr {$m8_pitch / 2 - $m8_width}]
+# pdngen takes a strap's offset as its centre line.
 for {set strap 0} {$strap < $m9_group} {incr strap} {
   set centre [expr {$half_pitch + ($strap - ($m9_group - 1) / 2.0) * $m9_group_pitch}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -starts_with POWER \
-    -offset [expr {$centre - $m9_width / 2}] -spacing [expr {$half_pitch - $m9_width}]
+    -offset $centre -spacing [expr {$half_pitch - $m9_width}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -45,22 +50,6 @@ define_pdn_grid -name partitions -macro -cells $group_master -voltage_domains CO
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen
-
-# BUMP PADS
-set die [$block getDieArea]
-set m9 [$tech findLayer M9]
-set half [expr {$pad_size / 2}]
-foreach net {VDD VSS} {
-  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach bump [bump_sites $net [um [$die xMax]] [um [$die yMax]]] {
-    lassign $bump x y
-    set x0 [expr {max([$die xMin], round(($x - $half) * $dbu))}]
-    set y0 [expr {max([$die yMin], round(($y - $half) * $dbu))}]
-    set x1 [expr {min([$die xMax], round(($x + $half) * $dbu))}]
-    set y1 [expr {min([$die yMax], round(($y + $half) * $dbu))}]
-    odb::dbSBox_create $wire $m9 $x0 $y0 $x1 $y1 STRIPE
-  }
-}
 
 # CHECKS
 check_power_grid -net VDD

@@ -72,13 +72,13 @@ set m5_width 0.12
 set m5_pitch 2.16
 set sram_m5_width 0.216
 set sram_m5_pitch 2.16
-set m8_width 1.44
+set m8_width 0.576                  ;# the via stacks' M6 landings stay under 0.64 um tall
 set m8_pitch 5.0
-set m9_width 4.8
-set m9_group 3                      ;# M9 straps through each bump column
-set m9_group_pitch 6.0
+set m9_width 1.6                    ;# M9 is at most 2 um wide
+set m9_group 5                      ;# M9 straps through each bump column
+set m9_group_pitch 4.0                ;# pdngen drops a strap that stands 1.6 um from its neighbour
 set bump_pitch 40.0
-set pad_size 16.0
+set pad_size 16.0                   ;# the chip's bump pad, not drawn in the block
 set stack_cut_pitch 0.078
 set m89_cut_pitch 0.114
 

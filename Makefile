@@ -14,7 +14,8 @@ include tools/tools.mk
 all: synth
 
 # OWN CHECKS
-.PHONY: check-floorplan test-floorplan fourstate test-fourstate test-scan-shift
+.PHONY: check-floorplan test-floorplan fourstate test-fourstate scan-shift scan-shift-group scan-shift-top \
+  test-scan-shift
 check-floorplan:
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
@@ -32,15 +33,75 @@ test-fourstate: $(BUILD)/ilkn_lane_group/synth/synth.v
 	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/fourstate/run_fourstate.py ilkn_lane_group --netlist $(BUILD)/checks/fourstate/cut_group.v --out $(BUILD)/checks/fourstate/cut_group > $(BUILD)/checks/fourstate/cut_group.out 2>&1
 	grep -q "FOURSTATE FAIL: control outputs unknown" $(BUILD)/checks/fourstate/cut_group.out
 
+# The routed netlists and chain lists are read as they stand, never rebuilt
+# from here.
+SCAN_SHIFT = SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py
+GROUP_CHAINS := $(BUILD)/ilkn_lane_group/layout/scan_chains.txt
+
+scan-shift: scan-shift-group scan-shift-top
+
+scan-shift-group:
+	$(SCAN_SHIFT) --top ilkn_lane_group --netlist $(BUILD)/ilkn_lane_group/layout/final.v \
+	  --chains $(GROUP_CHAINS) --out $(BUILD)/checks/scan/ilkn_lane_group
+
+scan-shift-top:
+	$(SCAN_SHIFT) --top ilkn_rx --netlist $(BUILD)/ilkn_rx/layout/final.v \
+	  --chains $(BUILD)/ilkn_rx/layout/scan_chains.txt \
+	  --partition-netlist $(BUILD)/ilkn_lane_group/layout/final.v --partition-chains $(GROUP_CHAINS) \
+	  --library views/fakeregfile_64x64.sv --out $(BUILD)/checks/scan/ilkn_rx
+
+# Two neighbours of partition chain 3 get each other's scan input, which
+# shortens the chain by one flop and flips its parity.
 test-scan-shift:
-	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny
-	! SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken > $(BUILD)/checks/scan/tiny_broken.out 2>&1
+	$(SCAN_SHIFT) --netlist tests/cases/scan/tiny_chain.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny
+	! $(SCAN_SHIFT) --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken > $(BUILD)/checks/scan/tiny_broken.out 2>&1
 	grep -q "chain 1: FAIL" $(BUILD)/checks/scan/tiny_broken.out
+	python3 tests/cases/scan/swap_scan_inputs.py $(BUILD)/ilkn_lane_group/layout/final.v $(GROUP_CHAINS) 3 100 \
+	  $(BUILD)/checks/scan/swapped/ilkn_lane_group.v
+	! $(SCAN_SHIFT) --top ilkn_lane_group --netlist $(BUILD)/checks/scan/swapped/ilkn_lane_group.v \
+	  --chains $(GROUP_CHAINS) --out $(BUILD)/checks/scan/swapped > $(BUILD)/checks/scan/swapped.out 2>&1
+	grep -q "^chain 3: FAIL, .*; the stream matches [0-9]* flops, inversion [01]; .* than listed, first .* at 100$$" \
+	  $(BUILD)/checks/scan/swapped.out
+	grep -q "^11 of 12 chains pass$$" $(BUILD)/checks/scan/swapped.out
+
+# Both routed netlists linked under the top, with each partition's own
+# parasitics, in every corner and mode.
+FLAT_DIR := $(BUILD)/checks/flat_timing
+FLAT_INPUTS := $(BUILD)/ilkn_rx/layout/final.v $(BUILD)/ilkn_rx/layout/final.spef \
+  $(BUILD)/ilkn_lane_group/layout/final.v $(BUILD)/ilkn_lane_group/layout/final.spef
+FLAT_RUN = python3 scripts/flat_timing.py --build $(BUILD) --pnr "$(PNR)" --threads $(THREADS) \
+  --platform-dir $(FLOW_HOME)/platforms/asap7
+
+.PHONY: flat-timing test-flat-timing
+# The final session of each layout writes its SPEF beside the database.
+$(BUILD)/ilkn_rx/layout/final.spef: $(BUILD)/ilkn_rx/layout/final.odb
+$(BUILD)/ilkn_lane_group/layout/final.spef: $(BUILD)/ilkn_lane_group/layout/final.odb
+
+flat-timing: $(FLAT_INPUTS) constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
+	$(FLAT_RUN) --out $(FLAT_DIR)
+
+# A core_clk of 500 ps must fail on setup. A partition SPEF without its first
+# 20 nets must fail on annotation, with the 20 nets missing by name and their
+# drivers in all four copies.
+test-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/test
+	sed 's/-name core_clk -period 833.3 /-name core_clk -period 500 /' constraints/ilkn_rx.func.sdc \
+	  > $(FLAT_DIR)/test/tight.func.sdc
+	grep -q "core_clk -period 500 " $(FLAT_DIR)/test/tight.func.sdc
+	! $(FLAT_RUN) --corners SS --modes func --func-sdc $(FLAT_DIR)/test/tight.func.sdc \
+	  --out $(FLAT_DIR)/test/tight > $(FLAT_DIR)/test/tight.out 2>&1
+	grep -q "^FLAT FAIL SS func: setup_wns=-" $(FLAT_DIR)/test/tight.out
+	awk '/^\*D_NET/ {net++; skip = net <= 20} !skip {print} /^\*END/ {skip = 0}' \
+	  $(BUILD)/ilkn_lane_group/layout/final.spef > $(FLAT_DIR)/test/cut.spef
+	! $(FLAT_RUN) --corners SS --modes func --group-spef $(FLAT_DIR)/test/cut.spef \
+	  --out $(FLAT_DIR)/test/cut > $(FLAT_DIR)/test/cut.out 2>&1
+	grep -q "^FLAT FAIL SS func: session exited with 1, 100 nets or drivers without parasitics$$" \
+	  $(FLAT_DIR)/test/cut.out
 
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, mutants and constraints; the flow
-# runs the partition through placement, and its netlist is proved equal to
-# the RTL. Whole sign-off runs are outside CI (make signoff).
+# runs the partition to GDS, its netlist is proved equal to the RTL and its
+# scan chains are shifted through. Whole sign-off runs are outside CI (make signoff).
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
@@ -54,7 +115,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/ilkn_rx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ilkn_rx
 	$(SIGNOFF) run signoff/ilkn_lane_group.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group
 
-ci-flow: synth place-group equiv-group
+ci-flow: synth place-group equiv-group final-group
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/ilkn_lane_group.toml --early $(BUILD)/ilkn_lane_group/layout/3_place.def -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group.early
@@ -62,7 +123,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	$(MAKE) fourstate test-floorplan test-fourstate test-scan-shift test-clock-report
+	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the

@@ -1,132 +1,237 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import re
 import shlex
+import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE / "fourstate"))
 from run_fourstate import cell_models  # noqa: E402
 
-EXTRA_CYCLES = 40
+SCAN_CELL = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "logic"}
+
+# A diagnosis needs this many bits behind the chain to name a length.
+MIN_OVERLAP = 32
+# Every flop is read after each of the last cycles, so that a flop holding a
+# neighbour's bit cannot match by chance.
+SNAPSHOTS = 16
 
 
+class CheckError(Exception):
+    pass
+
+
+# CHAIN LISTS
 def read_chains(path):
-    chains = {}
-    for number, line in enumerate(open(path), 1):
+    entries = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) != 4 or words[3] not in ("0", "1"):
-            raise SystemExit(f"{path}:{number}: cannot read '{line.strip()}'")
-        chains.setdefault(int(words[0]), []).append((int(words[1]), words[2], int(words[3])))
-    if not chains:
-        raise SystemExit(f"{path} lists no chain")
-    result = {}
-    for chain, entries in sorted(chains.items()):
-        entries.sort()
-        if [order for order, _, _ in entries] != list(range(len(entries))):
-            raise SystemExit(f"chain {chain} is not numbered 0 to {len(entries) - 1}")
-        result[chain] = (len(entries), entries[-1][2])
-    return result
+        if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit() or words[3] not in ("0", "1"):
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        entries.setdefault(int(words[0]), []).append((int(words[1]), words[2], int(words[3])))
+    if not entries:
+        raise CheckError(f"{path} lists no chain")
+    if sorted(entries) != list(range(len(entries))):
+        raise CheckError(f"{path}: chains are not numbered 0 to {len(entries) - 1}")
+
+    chains = []
+    seen = set()
+    for chain in range(len(entries)):
+        flops = sorted(entries[chain])
+        if [order for order, _, _ in flops] != list(range(len(flops))):
+            raise CheckError(f"{path}: chain {chain} is not numbered 0 to {len(flops) - 1}")
+        for _, name, _ in flops:
+            if name in seen:
+                raise CheckError(f"{path}: {name} is listed twice")
+            seen.add(name)
+        # The last flop's column is the parity from scan_in to scan_out.
+        chains.append({"flops": [name for _, name, _ in flops], "columns": [column for _, _, column in flops],
+                       "inversion": flops[-1][2]})
+    return chains
 
 
-def read_ports(netlist, top):
+# NETLISTS
+def read_module(netlist, name):
     text = Path(netlist).read_text()
-    match = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\bendmodule", text, re.S)
+    match = re.search(rf"\bmodule\s+{re.escape(name)}\s*\((.*?)\bendmodule\b", text, re.S)
     if not match:
-        raise SystemExit(f"no module {top} in {netlist}")
+        raise CheckError(f"no module {name} in {netlist}")
+    body = match.group(1)
+
     ports = []
-    for direction, width, names in re.findall(r"\b(input|output)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);",
-                                              match.group(1)):
-        for name in names.split(","):
-            ports.append((direction, width.replace(" ", ""), name.strip()))
-    return ports
+    declaration = re.compile(r"^\s*(input|output)\b\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", re.M)
+    for direction, width, names in declaration.findall(body):
+        for port in names.split(","):
+            ports.append((direction, width.replace(" ", ""), port.strip()))
+
+    instances = {}
+    for cell, instance in INSTANCE.findall(body):
+        if cell in KEYWORDS:
+            continue
+        instances[instance.lstrip("\\")] = cell
+    return ports, instances
+
+
+def port_width(ports, name):
+    for _, width, port in ports:
+        if port == name:
+            if not width:
+                return 1
+            high, low = (int(value) for value in width.strip("[]").split(":"))
+            return abs(high - low) + 1
+    raise CheckError(f"no port {name}")
+
+
+def first_module(netlist):
+    match = re.search(r"^\s*module\s+([A-Za-z_]\w*)", Path(netlist).read_text(), re.M)
+    if not match:
+        raise CheckError(f"no module in {netlist}")
+    return match.group(1)
+
+
+# Every listed flop must be a scan flop of the netlist, and every scan flop
+# of the netlist must be listed, or a flop shifts from a floating input.
+def check_list_against_netlist(label, chains, instances):
+    problems = []
+    listed = set()
+    for number, chain in enumerate(chains):
+        for name in chain["flops"]:
+            listed.add(name)
+            cell = instances.get(name)
+            if cell is None:
+                problems.append(f"{label} chain {number}: {name} is not in the netlist")
+            elif not SCAN_CELL.match(cell):
+                problems.append(f"{label} chain {number}: {name} is a {cell}, not a scan flop")
+    unlisted = sorted(name for name, cell in instances.items() if SCAN_CELL.match(cell) and name not in listed)
+    for name in unlisted[:5]:
+        problems.append(f"{label}: scan flop {name} is on no chain")
+    if len(unlisted) > 5:
+        problems.append(f"{label}: {len(unlisted)} scan flops are on no chain")
+    return problems
+
+
+# PORT MAP
+# The level's own chains take the first scan ports. Partition instance
+# <name>_g then takes ports own + g * partition_chains + c for its chain c.
+def port_map(top, own_chains, instances, partition, partition_chains):
+    chains = [{"source": None, "scope": "", **chain} for chain in own_chains]
+    if partition is None:
+        return chains, []
+
+    placed = {}
+    for name, cell in instances.items():
+        if cell != partition:
+            continue
+        match = re.search(r"_(\d+)$", name)
+        if not match:
+            raise CheckError(f"partition instance {name} has no index")
+        placed[int(match.group(1))] = name
+    if not placed:
+        raise CheckError(f"{top} holds no instance of {partition}")
+    if sorted(placed) != list(range(len(placed))):
+        raise CheckError(f"{partition} instances {sorted(placed.values())} are not numbered from 0")
+
+    names = [placed[g] for g in range(len(placed))]
+    for name in names:
+        chains += [{"source": f"{name} chain {c}", "scope": f"\\{name} .", **chain}
+                   for c, chain in enumerate(partition_chains)]
+    return chains, names
+
+
+# PATTERN
+# Each chain gets its own seeded random stream, so that a chain swapped onto
+# another port cannot pass by carrying the same bits.
+def make_patterns(count, cycles, seed):
+    patterns = []
+    for chain in range(count):
+        stream = random.Random(seed * 1000003 + chain)
+        patterns.append([stream.getrandbits(1) for _ in range(cycles)])
+    return patterns
+
+
+def write_pattern_file(path, patterns, cycles):
+    count = len(patterns)
+    with open(path, "w") as stream:
+        for cycle in range(cycles):
+            stream.write("".join(str(patterns[c][cycle]) for c in reversed(range(count))) + "\n")
 
 
 # TESTBENCH
-# Every chain shifts at once. A bit driven onto scan_in before clock edge j
-# must be on scan_out before edge j + length, inverted when the chain inverts.
-def testbench(top, ports, chains, clock, cycles):
-    lines = ["`timescale 1ns/1ps", "module tb_scan_shift;", ""]
+# scan_in changes while the clock is low and scan_out is sampled 1 ns before
+# the rising edge, so a bit driven in cycle n leaves a chain of L flops in
+# cycle n + L. Functional data inputs change at random every cycle, so that a
+# flop which takes its functional input in place of the chain shows up.
+def testbench(top, ports, chains, clock, cycles, pattern_file, seed):
     names = {name for _, _, name in ports}
     for required in (clock, "scan_en", "test_mode", "scan_in", "scan_out"):
         if required not in names:
-            raise SystemExit(f"{top} has no port {required}")
-    for direction, width, name in ports:
-        lines.append(f"  logic {width} {name};")
-    count = max(chains) + 1
-    lengths = ", ".join(str(chains.get(c, (0, 0))[0]) for c in range(count))
-    inversions = ", ".join(str(chains.get(c, (0, 0))[1]) for c in range(count))
-    lines += [
-        "",
-        f"  localparam int CHAINS = {count};",
-        f"  localparam int CYCLES = {cycles};",
-        f"  int length [CHAINS] = '{{{lengths}}};",
-        f"  bit inversion [CHAINS] = '{{{inversions}}};",
-        "  bit driven [CHAINS][CYCLES];",
-        "  int wrong [CHAINS];",
-        "  int checked [CHAINS];",
-        "",
-        f"  {top} dut (.*);",
-        "",
-        "  // STATIC INPUTS",
-        "  initial begin",
-    ]
+            raise CheckError(f"{top} has no port {required}")
+
+    held = []
+    toggled = []
     for direction, width, name in ports:
         if direction != "input" or name in (clock, "scan_in"):
             continue
-        value = "'1" if name in ("scan_en", "test_mode") or name.endswith("_rst_n") else "'0"
-        lines.append(f"    {name} = {value};")
+        if name in ("scan_en", "test_mode") or name.endswith("_rst_n"):
+            held.append(f"    {name} = '1;")
+        elif name.endswith("clk") or name.endswith("reset"):
+            held.append(f"    {name} = '0;")
+        else:
+            words = (port_width(ports, name) + 31) // 32
+            held.append(f"    {name} = '0;")
+            toggled.append(f"      {name} = {{{', '.join(['$urandom'] * words)}}};")
+
+    lines = ["`timescale 1ns/1ps", "module tb_scan_shift;", ""]
+    lines += [f"  logic {width + ' ' if width else ''}{name};" for _, width, name in ports]
     lines += [
+        "",
+        f"  localparam int CHAINS = {len(chains)};",
+        f"  localparam int CYCLES = {cycles};",
+        "  logic [CHAINS-1:0] pattern [CYCLES];",
+        f"  logic [{SNAPSHOTS - 1}:0] history [{sum(len(chain['flops']) for chain in chains)}];",
+        "",
+        f"  {top} dut (.*);",
+        "",
+        "  // MODE, CLOCKS AND RESETS",
+        "  initial begin",
+        *held,
         f"    {clock} = 1'b0;",
+        "    scan_in = '0;",
         "  end",
         "",
         "  // SHIFT",
         "  initial begin",
-        "    int seed;",
-        "    seed = 7;",
+        f'    $readmemb("{pattern_file}", pattern);',
+        f"    void'($urandom({seed}));",
         "    #20;",
         "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
-        "      for (int c = 0; c < CHAINS; c++) begin",
-        "        if (length[c] > 0 && cycle >= length[c]) begin",
-        "          checked[c]++;",
-        "          if (scan_out[c] !== (driven[c][cycle - length[c]] ^ inversion[c])) begin",
-        "            if (wrong[c] < 3)",
-        "              $display(\"chain %0d cycle %0d: scan_out %b, expected %b\", c, cycle, scan_out[c],",
-        "                       driven[c][cycle - length[c]] ^ inversion[c]);",
-        "            wrong[c]++;",
-        "          end",
-        "        end",
-        "        driven[c][cycle] = $urandom(seed + 31 * cycle + c) % 2;",
-        "        scan_in[c] = driven[c][cycle];",
-        "      end",
-        f"      #5 {clock} = 1'b1;",
+        "      scan_in = pattern[cycle];",
+        *toggled,
+        '      #4 $display("SCAN_OUT %0d %b", cycle, scan_out);',
+        f"      #1 {clock} = 1'b1;",
         f"      #5 {clock} = 1'b0;",
+        f"      if (cycle >= CYCLES - {SNAPSHOTS})",
+        f"        snapshot(cycle - (CYCLES - {SNAPSHOTS}));",
         "    end",
-        "    report();",
+        "    foreach (history[flop])",
+        '      $display("FLOP %0d %b", flop, history[flop]);',
+        '    $display("SCAN_END %0d", CYCLES);',
+        "    $finish;",
         "  end",
         "",
-        "  task automatic report();",
-        "    int failed;",
-        "    failed = 0;",
-        "    for (int c = 0; c < CHAINS; c++) begin",
-        "      if (length[c] == 0)",
-        "        continue;",
-        "      if (wrong[c] > 0 || checked[c] == 0) begin",
-        "        $display(\"chain %0d: FAIL, %0d flops, %0d of %0d bits wrong\", c, length[c], wrong[c], checked[c]);",
-        "        failed++;",
-        "      end else",
-        "        $display(\"chain %0d: pass, %0d flops, inversion %0d, %0d bits\", c, length[c], inversion[c], checked[c]);",
-        "    end",
-        "    if (failed > 0)",
-        "      $error(\"SCAN SHIFT FAIL: %0d chains\", failed);",
-        "    else",
-        "      $display(\"SCAN SHIFT PASS: %0d chains\", CHAINS);",
-        "    $finish;",
+        "  // FLOP CONTENTS",
+        "  task automatic snapshot(int index);",
+        *flop_reads(chains),
         "  endtask",
         "",
         "endmodule",
@@ -134,47 +239,243 @@ def testbench(top, ports, chains, clock, cycles):
     return "\n".join(lines) + "\n"
 
 
+# After the edge of cycle n flop k of a chain holds the bit driven in cycle
+# n - k, inverted where its list entry says so.
+def flop_reads(chains):
+    lines = []
+    flop = 0
+    for chain in chains:
+        for name in chain["flops"]:
+            lines.append(f"    history[{flop}][index] = dut.{chain['scope']}\\{name} .QN;")
+            flop += 1
+    return lines
+
+
+# SIMULATION
+def simulate(command, folder, timeout):
+    started = time.monotonic()
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               cwd=folder, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=timeout)
+        timed_out = False
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        timed_out = True
+    return process.returncode, output, timed_out, time.monotonic() - started
+
+
+def read_trace(output, chains, cycles):
+    trace = []
+    contents = {}
+    ended = False
+    for line in output.splitlines():
+        line = line.strip()
+        if line.startswith("SCAN_OUT"):
+            match = re.fullmatch(r"SCAN_OUT (\d+) ([01xzXZ]+)", line)
+            if not match or int(match.group(1)) != len(trace) or len(match.group(2)) != len(chains):
+                raise CheckError(f"cannot read simulator line '{line}'")
+            trace.append(match.group(2).lower()[::-1])
+        elif line.startswith("FLOP"):
+            match = re.fullmatch(rf"FLOP (\d+) ([01xzXZ]{{{SNAPSHOTS}}})", line)
+            if not match:
+                raise CheckError(f"cannot read simulator line '{line}'")
+            contents[int(match.group(1))] = match.group(2).lower()[::-1]
+        elif line.startswith("SCAN_END"):
+            ended = line == f"SCAN_END {cycles}"
+    if len(trace) != cycles or not ended:
+        raise CheckError(f"the simulator gave {len(trace)} of {cycles} cycles")
+    flops = sum(len(chain["flops"]) for chain in chains)
+    if sorted(contents) != list(range(flops)):
+        raise CheckError(f"the simulator read {len(contents)} of {flops} flops")
+    return trace, contents
+
+
+# CHECK
+def judge(driven, seen, length, inversion):
+    cycles = len(seen)
+    wrong = 0
+    unknown = 0
+    for cycle in range(length, cycles):
+        if seen[cycle] not in "01":
+            unknown += 1
+        elif int(seen[cycle]) != driven[cycle - length] ^ inversion:
+            wrong += 1
+    return cycles - length, wrong, unknown
+
+
+# The shortest length and parity under which scan_out repeats scan_in.
+def diagnose(driven, seen):
+    cycles = len(seen)
+    for length in range(cycles - MIN_OVERLAP + 1):
+        for inversion in (0, 1):
+            _, wrong, unknown = judge(driven, seen, length, inversion)
+            if wrong == 0 and unknown == 0:
+                return f"the stream matches {length} flops, inversion {inversion}"
+    last_unknown = max((cycle for cycle, bit in enumerate(seen) if bit not in "01"), default=None)
+    if last_unknown is not None:
+        return f"scan_out is unknown as late as cycle {last_unknown}"
+    return f"no length up to {cycles - MIN_OVERLAP} flops matches"
+
+
+# Flops whose contents differ from the list's order and inversion column.
+def judge_contents(driven, chain, first_flop, contents):
+    cycles = len(driven)
+    wrong = []
+    for order, column in enumerate(chain["columns"]):
+        expected = "".join(str(driven[cycles - SNAPSHOTS + index - order] ^ column) for index in range(SNAPSHOTS))
+        if contents[first_flop + order] != expected:
+            wrong.append(order)
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--partition-netlist", help="netlist of the partition that the top instantiates")
+    parser.add_argument("--partition-chains", help="chain list of that partition")
     parser.add_argument("--clock", help="shift clock port (scan_clk, or core_clk in the partition)")
-    parser.add_argument("--library", action="append", default=[], help="more model files")
+    parser.add_argument("--library", action="append", default=[], help="more model files (the SRAM)")
+    parser.add_argument("--cycles", type=int, help="shift cycles, by default twice the longest chain plus 32")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=900, help="seconds before the simulator is stopped")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    simulator = shlex.split(os.environ.get("SIM", ""))
-    if not simulator:
-        raise SystemExit("SIM is not set; the build's tool settings give it")
-    flags = shlex.split(os.environ.get("SIM_FLAGS", ""))
-
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(args.chains)
-    ports = read_ports(args.netlist, args.top)
-    names = {name for _, _, name in ports}
-    clock = args.clock or ("scan_clk" if "scan_clk" in names else "core_clk")
-    cycles = max(length for length, _ in chains.values()) + EXTRA_CYCLES
-    bench = out / "tb_scan_shift.sv"
-    bench.write_text(testbench(args.top, ports, chains, clock, cycles))
+    summary = out / "summary.txt"
+    if summary.exists():
+        summary.unlink()
+    report = []
 
-    lines = [str(bench), str(Path(args.netlist).resolve())]
-    lines += [str(Path(path).resolve()) for path in args.library]
-    lines += [f"-v {model}" for model in cell_models(out)]
-    file_list = out / "files.f"
-    file_list.write_text("\n".join(lines) + "\n")
+    def say(line=""):
+        print(line)
+        report.append(line)
 
-    command = simulator + flags + ["-f", str(file_list)]
-    print(" ".join(command))
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=out)
-    (out / "sim.log").write_text(result.stdout)
-    summary = [line for line in result.stdout.splitlines() if "chain" in line or "SCAN SHIFT" in line]
-    print("\n".join(summary[-80:]) or result.stdout[-2000:])
-    passed = result.returncode == 0 and any("SCAN SHIFT PASS" in line for line in summary)
-    print(f"{args.top}: {'PASS' if passed else 'FAIL'} (exit {result.returncode}, {len(chains)} chains, "
-          f"log {out / 'sim.log'})")
-    return 0 if passed else 1
+    def finish(passed):
+        say(f"SCAN SHIFT {'PASS' if passed else 'FAIL'}: {args.top}")
+        summary.write_text("\n".join(report) + "\n")
+        return 0 if passed else 1
+
+    try:
+        simulator = shlex.split(os.environ.get("SIM", ""))
+        if not simulator:
+            raise CheckError("SIM is not set; the build's tool settings give it")
+        flags = shlex.split(os.environ.get("SIM_FLAGS", ""))
+        sources = [args.netlist, args.chains] + args.library
+        if bool(args.partition_netlist) != bool(args.partition_chains):
+            raise CheckError("a partition needs both its netlist and its chain list")
+        if args.partition_netlist:
+            sources += [args.partition_netlist, args.partition_chains]
+        for source in sources:
+            if not Path(source).is_file():
+                raise CheckError(f"no file {source}")
+
+        # LISTS AGAINST NETLISTS
+        say(f"scan shift of {args.top}")
+        say(f"netlist     {Path(args.netlist).resolve()}")
+        say(f"chain list  {Path(args.chains).resolve()}")
+        own_chains = read_chains(args.chains)
+        ports, instances = read_module(args.netlist, args.top)
+        problems = check_list_against_netlist(args.top, own_chains, instances)
+        partition = None
+        partition_chains = []
+        if args.partition_netlist:
+            partition = first_module(args.partition_netlist)
+            partition_chains = read_chains(args.partition_chains)
+            _, partition_instances = read_module(args.partition_netlist, partition)
+            problems += check_list_against_netlist(partition, partition_chains, partition_instances)
+            say(f"partition   {Path(args.partition_netlist).resolve()}")
+            say(f"chain list  {Path(args.partition_chains).resolve()}")
+        chains, partition_names = port_map(args.top, own_chains, instances, partition, partition_chains)
+        if partition_names:
+            first = len(own_chains)
+            say(f"{partition} instances {', '.join(partition_names)} on scan ports {first} to {len(chains) - 1}")
+
+        count = len(chains)
+        for port in ("scan_in", "scan_out"):
+            width = port_width(ports, port)
+            if width != count:
+                problems.append(f"{port} has {width} bits for {count} listed chains")
+        for problem in problems:
+            say(f"ERROR: {problem}")
+        if problems:
+            return finish(False)
+        flops = sum(len(chain["flops"]) for chain in chains)
+        longest = max(len(chain["flops"]) for chain in chains)
+        say(f"{count} chains, {flops} flops on the scan ports, longest {longest}")
+
+        # TESTBENCH AND RUN
+        names = {name for _, _, name in ports}
+        clock = args.clock or ("scan_clk" if "scan_clk" in names else "core_clk")
+        cycles = args.cycles or 2 * longest + MIN_OVERLAP
+        if cycles < longest + max(MIN_OVERLAP, SNAPSHOTS):
+            raise CheckError(f"{cycles} cycles are too few for a chain of {longest}")
+        patterns = make_patterns(count, cycles, args.seed)
+        pattern_file = out / "pattern.mem"
+        write_pattern_file(pattern_file, patterns, cycles)
+        bench = out / "tb_scan_shift.sv"
+        bench.write_text(testbench(args.top, ports, chains, clock, cycles, pattern_file, args.seed))
+
+        lines = [str(bench), str(Path(args.netlist).resolve())]
+        if args.partition_netlist:
+            lines.append(str(Path(args.partition_netlist).resolve()))
+        lines += [str(Path(path).resolve()) for path in args.library]
+        lines += [f"-v {model}" for model in cell_models(out)]
+        file_list = out / "files.f"
+        file_list.write_text("\n".join(lines) + "\n")
+
+        command = simulator + flags + ["-f", str(file_list)]
+        say(f"shift       {cycles} cycles of {clock}, seed {args.seed}, scan_en and test_mode 1, resets inactive")
+        print(" ".join(command), flush=True)
+        code, output, timed_out, seconds = simulate(command, out, args.timeout)
+        (out / "sim.log").write_text(output)
+        if timed_out:
+            say(f"ERROR: the simulator was stopped after {args.timeout} s (log {out / 'sim.log'})")
+            return finish(False)
+        say(f"simulator   exit {code} after {seconds:.1f} s, log {out / 'sim.log'}")
+        if code != 0:
+            print("\n".join(output.splitlines()[-20:]))
+            say("ERROR: the simulator failed")
+            return finish(False)
+        trace, contents = read_trace(output, chains, cycles)
+
+        # CHAINS
+        say()
+        failed = 0
+        first_flop = 0
+        for port, chain in enumerate(chains):
+            length = len(chain["flops"])
+            seen = [trace[cycle][port] for cycle in range(cycles)]
+            checked, wrong, unknown = judge(patterns[port], seen, length, chain["inversion"])
+            misplaced = judge_contents(patterns[port], chain, first_flop, contents)
+            first_flop += length
+            source = f" ({chain['source']})" if chain["source"] else ""
+            head = f"chain {port}{source}: "
+            facts = f"{length} flops, inversion {chain['inversion']}"
+            if wrong == 0 and unknown == 0 and checked > 0 and not misplaced:
+                say(f"{head}PASS, {facts}, {checked} bits, every flop as listed")
+                continue
+            failed += 1
+            findings = []
+            if wrong or unknown or checked == 0:
+                findings.append(f"{wrong} of {checked} bits wrong, {unknown} unknown; {diagnose(patterns[port], seen)}")
+            if misplaced:
+                first = misplaced[0]
+                findings.append(f"{len(misplaced)} flops hold other bits than listed, "
+                                f"first {chain['flops'][first]} at {first}")
+            say(f"{head}FAIL, {facts}: {'; '.join(findings)}")
+        say()
+        say(f"{count - failed} of {count} chains pass")
+        return finish(failed == 0)
+
+    except CheckError as error:
+        say(f"ERROR: {error}")
+        return finish(False)
 
 
 if __name__ == "__main__":

@@ -85,5 +85,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(out_file)
+# No time stamps, so that a rebuild gives the same file and the levels'
+# sign-off runs still match it.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print("wrote %s: %d cells under %s" % (out_file, len(placed), top.name))

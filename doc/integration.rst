@@ -35,8 +35,11 @@ Placement
 - The egress bus leaves on the north edge on M7, in two groups between the
   SRAM clusters, and core_clk enters at the centre of the north edge.
 - The register port, the resets and the scan ports are on the west edge.
-- Signals route up to M7; M8 and M9 carry the supply mesh, which expects
-  VDD and VSS bumps each on a 40 um grid, offset by half a pitch.
+- Signals route up to M7. M8 and M9 carry the supply mesh, which expects
+  VDD and VSS bumps each on a 40 um grid, offset by half a pitch, with the
+  first VDD bump 20 um from the die's south-west corner in x and y. The
+  bump pads are not in the block's GDS; each lands on the five M9 straps of
+  its net under it.
 
 Clocks and resets
 -----------------

@@ -641,10 +641,15 @@ Power
 - Both levels have M1 and M2 rails. The partition has M3 and M5 straps, with
   its power pins on M5.
 - The top has an M8 and M9 mesh fed from the chip's bump array. We take the
-  bumps as VDD and VSS each on a 40 um grid, offset by half a pitch, with
-  pad-sized feed shapes on M9, about 24 bumps of each rail over the core. The
-  mesh reaches the SRAMs' M4 pins through M5 straps and the partitions' M5
-  pins through M6 and M7 via stacks.
+  bumps as VDD and VSS each on a 40 um grid, offset by half a pitch, about 24
+  bumps of each rail over the core. The pads are the chip's and are not
+  drawn, because M9 is at most 2 um wide: each bump column has five 1.6 um
+  M9 straps of its net at a 4 um pitch under its 16 um pad. The mesh reaches
+  the SRAMs' M4 pins through M5 straps and the partitions' M5 pins through
+  M6 and M7 via stacks.
+- Every via stack lands a pad as tall as the M8 strap on M6, whose height is
+  limited to 0.64 um, so the M8 straps are 0.576 um wide at a 2.5 um pitch.
+  They leave about four fifths of the M6 tracks free for signals.
 - We estimate 80 to 120 mW at TT, about 2.1 to 3.1 W/mm2 over the 0.039 mm2
   core. The SRAMs' own view gives 4 to 6.5 mW each, because it charges
   1.345 pJ a clock edge, and each SRAM is counted at no less than 3 mW.

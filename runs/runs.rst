@@ -23,6 +23,12 @@ group sign-off 4 (recorded)   b6f3b84    routed, GDS      +74.1       0         
 group sign-off 5 (recorded)   f73dab6    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; mutants 26/30, 18/20
 top sign-off 1 (recorded)     f73dab6    routed, GDS      +31.9       0          +7.7        0         1,994  3,143   FAIL on one sdc item; DRC on grid open
 top final (flow report)       b6f3b84    routed, GDS      +30.0       0          +7.6        0         n/a    n/a     core_clk at SS; strip at 35%
+top grid, ir only             0cf72a1    routed, GDS      n/a         n/a        n/a         0         n/a    5,061   1.09% VSS without partition power
+top strip 52% / 45%, new grid 0cf72a1    global route     n/a         n/a        n/a         failed    n/a    n/a     overflow at the partitions' edge
+top sign-off 2                0cf72a1    routed, GDS      +28.5       0          +8.5        0         0      5,061   FAIL: levels, record; 3 tool rows
+group sign-off 6              2ca7924    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; deterministic GDS
+top IR with partition power   2ca7924    routed, GDS      n/a         n/a        n/a         0         n/a    5,061   1.786% VSS, 104.4 mW
+flat timing, both levels      f793a92    routed           +33.7       0          +4.9        n/a       n/a    n/a     0cf72a1 top, 2ca7924 partition
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

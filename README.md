@@ -11,37 +11,42 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 ![top layout, M3 to M5 and M7](doc/layout.png)
 
 **Status: not signed off.** The partition `ilkn_lane_group` has SIGNOFF PASS
-(run 5, commit f73dab6). The top's first whole sign-off run (f73dab6) ends in
-SIGNOFF FAIL on one constraint item, since mended in the SDC (the following
-`--only sdc,constrained,exceptions` run passes sdc and exceptions, summary in
-runs/top-sdc-check.txt), and leaves DRC on its power grid and three items of
-the checks open (below).
+(run 6, commit 2ca7924). The top's second whole sign-off run (0cf72a1, on the
+redrawn power grid) passes DRC, timing, IR and every other judged check
+except three, which stay open as limits of the sign-off checks ("tool:" rows
+below); its verdict was FAIL only because the partition's GDS had been
+re-merged with new time stamps since the partition's run, and because its
+figures were not yet recorded. Flat timing across the levels and the scan
+shift through every stitched chain pass.
 
 ## Targets and results
 
 Each figure names its run; runs/runs.rst lists every run with its commit.
-"group 5" is the partition's sign-off run 5 (f73dab6), "top flow" the top's
-routed flow report (f73dab6), "clock report" the project's Gray-bus and
-clock-tree report on those layouts, "top 1" the top's sign-off run (f73dab6;
-summary in runs/top-signoff-1.txt).
+"group 6" is the partition's sign-off run 6 (2ca7924), "top 2" the top's
+second sign-off run (0cf72a1; summary in runs/top-signoff-2.txt), "top IR"
+the top's levels, power and IR run with the partition's power counted
+(2ca7924), "flat" the project's flat timing on those layouts, "clock report"
+the project's Gray-bus and clock-tree report (f73dab6 layouts).
 
 | target | bar | partition | top | run |
 |---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +74.1 / +182.2 / +206.5 ps | +31.9 / +183.0 / +221.0 ps | group 5, top 1 |
-| hold slack, func, SS / TT / FF | >= 0 | +25.3 / +13.1 / +4.1 ps | +25.2 / +15.1 / +7.7 ps | group 5, top 1 |
-| shift mode, setup / hold, worst corner | >= 0 | +168.9 / +4.0 ps | +595.2 / +7.7 ps | group 5, top 1 |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | early sdc check passes | group 5, CI early run |
-| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 177.5 ps mean | 365.5 ps / 25.5 ps at SS | clock report |
-| power, workload at TT | estimate 80-120 mW | 11.6 mW | 104.6 mW in all (SRAMs 84.9) | group 5, top 1 |
+| setup slack, func, SS / TT / FF | >= 0 | +74.1 / +182.2 / +206.5 ps | +28.5 / +183.0 / +231.5 ps | group 6, top 2 |
+| hold slack, func, SS / TT / FF | >= 0 | +25.3 / +13.1 / +4.1 ps | +29.6 / +14.4 / +8.5 ps | group 6, top 2 |
+| shift mode, setup / hold, worst corner | >= 0 | +168.9 / +4.0 ps | +594.6 / +8.6 ps | group 6, top 2 |
+| flat timing, both levels linked, setup SS / hold FF | >= 0 | +70.4 / +4.9 ps inside the partitions | +33.7 / +8.4 ps | flat |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 6, top 2 |
+| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 176.3 ps mean (SS) | 346.3 ps mean, 80.1 ps skew over all clocks (SS) | group 6, top 2 |
 | rx_clk insertion from the pin / skew | <= 350 / 80 ps | 178.6 / 48.3 ps worst lane (SS) | n/a | clock report |
 | Gray buses: spread / delay to first stage | <= 250 / 600 ps | 14.4 / 205.0 ps worst (SS) | n/a | clock report |
-| utilization | 58% / 52% | 57.3% | 35% (see open items) | group 5, top flow |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 5, top flow |
-| static IR drop | 0.5% / 2.0% | 0.443% | 1.199% (SRAMs' typical view: estimate) | group 5, top 1 |
-| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 1,994 DRC markers on the grid, LVS pass, 0 | group 5, top 1 |
+| power, workload at TT | estimate 80-120 mW | 11.6 mW | 104.4 mW (partitions 4 x 11.6) | group 6, top IR |
+| utilization | 58% / 52% | 57.3% | 35% (see open items) | group 6, top flow |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 6, top 2 |
+| static IR drop | 0.5% / 2.0% | 0.443% | 1.786% VSS (SRAMs' typical view: estimate) | group 6, top IR |
+| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 0 judged markers, pass, 0 | group 6, top 2 |
+| scan chains shifted through | every chain | 12 of 12 | 60 of 60 (partitions' through the top's ports) | make scan-shift |
 | SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | synthesis |
 | line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | bench |
-| mutants caught | 26/30, 14/20 | 26/30, 18/20 | 28/30, 19/20 | group 5, bench mutant run |
+| mutants caught | 26/30, 14/20 | 26/30, 18/20 | 28/30, 19/20 | group 6, top 2 |
 
 RTL freeze is proposed at e43159c, with the outline of the plan ("Proposed
 freeze"): partition 77.76 x 99.36 um, die 311.04 x 158.22 um.
@@ -50,36 +55,33 @@ freeze"): partition 77.76 x 99.36 um, die 311.04 x 158.22 um.
 
 signoff/pending lists each with its figure. In short:
 
-- The top's power grid breaks three DRC rules that stock blocks do not: the
-  M6 landing pads of its via stacks are wider than M6 allows across its
-  direction (1,641 markers), its 4.8 um M9 straps exceed the M9 width limit
-  of 2 um (53) and V7 enclosure (300). The grid must be redrawn.
-- The top's north strip is sized at 35%, because routing overflowed at 52%,
-  45% and 40%. The outline is therefore 311.04 x 158.22 um (about 2:1, not
-  2.5:1), and the band between the partitions and the SRAMs is 30 um wide,
-  over the 12 um limit for plain channels.
-- Three items of the top stay open as faults of the sign-off checks on the
-  abutted SerDes nets and on a hardened block's single functional view
-  (reasons starting with "tool:"), with the partition's own passing checks
-  standing in.
-- Flat timing across the levels and a scan shift simulation through the
-  stitched chains have not run.
-- Sign-off's clock_skew_ns at the top reads 103 ps over the top's own
-  registers of all clocks; the clock report gives 25.5 ps for core_clk
-  across the top, the SRAMs and the partitions.
+- The top's north strip is sized at 35%, because global routing overflowed
+  at the partitions' north edge with the strip at 52%, 45% and 40%, and again
+  at 52% and 45% with the redrawn grid. The outline is therefore 311.04 x
+  158.22 um (about 2:1, not 2.5:1), and the band between the partitions and
+  the SRAMs is 30 um wide, over the 12 um limit for plain channels.
+- Three items of the top stay open as limits of the sign-off checks, tried
+  again with the current version of the command: the 816 abutted SerDes
+  ports have their buffers inside the partitions, the 840 abutted nets hold
+  no wire to extract, and a hardened block takes one timing view per corner,
+  so the partitions' scan outputs show as unconstrained in shift mode. The
+  partition's own passing checks stand in.
+- The top's IR drop of 1.79% leaves 0.21% to its 2.0% limit. The narrow M8
+  straps that the M6 width rule calls for raised it from 1.20%.
 - The locked limits plan 56,000 cells a partition and 30,000 at the top, twice
-  the requirements' 28,000 and 15,000. Synthesis gives 22,866 and 21,292.
+  the requirements' 28,000 and 15,000. Synthesis gives 22,866 and 21,276.
 
 ## Building and testing
 
 `bash .ci/run` is the test command. It runs the model tests, the sign-off
-command on the bench and mutants, synthesis and placement of the partition
-with its equivalence proof, the early constraint checks of both levels, and
-the project's own floorplan, four-state, scan and clock-report checks with
-their failure cases. `make signoff` rebuilds every level from this checkout
-and runs the sign-off command and the clock report; `make bench` runs the
-bench in Verilator; `make model` runs the Murphi protocol models (outside
-CI).
+command on the bench and mutants, synthesis of both levels, the partition's
+layout to GDS with its equivalence proof, the early constraint checks of both
+levels, and the project's own floorplan, four-state, scan-shift and
+clock-report checks with their failure cases. `make scan-shift` and
+`make flat-timing` run the scan shift and flat timing on the routed layouts
+of both levels. `make signoff` rebuilds every level from this checkout and
+runs the sign-off command and the clock report; `make bench` runs the bench
+in Verilator; `make model` runs the Murphi protocol models (outside CI).
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF
 PASS counts as signed off), OpenROAD, Yosys, KLayout, Verilator, the Debian
@@ -99,6 +101,6 @@ gives their versions and the step each one runs.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| scripts/ | own checks: floorplan targets, four-state reset, scan shift, Gray buses and clock trees |
+| scripts/ | own checks: floorplan targets, four-state reset, scan shift, flat timing, Gray buses and clock trees; the bump feed points |
 | doc/ | plan (the specification), interface, design review, integration notes |
 | runs/ | run table, records and sign-off summaries |

@@ -26,7 +26,9 @@ Each figure names its run; runs/runs.rst lists every run with its commit.
 second sign-off run (0cf72a1; summary in runs/top-signoff-2.txt), "top IR"
 the top's levels, power and IR run with the partition's power counted
 (2ca7924), "flat" the project's flat timing on those layouts, "clock report"
-the project's Gray-bus and clock-tree report (f73dab6 layouts).
+the project's Gray-bus and clock-tree report on the same layouts. Sign-off's
+own clock_skew_ns at the top reads 80.1 ps, over the top's registers of
+every clock.
 
 | target | bar | partition | top | run |
 |---|---|---|---|---|
@@ -35,7 +37,7 @@ the project's Gray-bus and clock-tree report (f73dab6 layouts).
 | shift mode, setup / hold, worst corner | >= 0 | +168.9 / +4.0 ps | +594.6 / +8.6 ps | group 6, top 2 |
 | flat timing, both levels linked, setup SS / hold FF | >= 0 | +70.4 / +4.9 ps inside the partitions | +33.7 / +8.4 ps | flat |
 | setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 6, top 2 |
-| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 176.3 ps mean (SS) | 346.3 ps mean, 80.1 ps skew over all clocks (SS) | group 6, top 2 |
+| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 177.5 ps mean, 3.9 ps skew (SS) | 372.2 / 31.7 ps (SS) | clock report |
 | rx_clk insertion from the pin / skew | <= 350 / 80 ps | 178.6 / 48.3 ps worst lane (SS) | n/a | clock report |
 | Gray buses: spread / delay to first stage | <= 250 / 600 ps | 14.4 / 205.0 ps worst (SS) | n/a | clock report |
 | power, workload at TT | estimate 80-120 mW | 11.6 mW | 104.4 mW (partitions 4 x 11.6) | group 6, top IR |

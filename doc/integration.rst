@@ -29,9 +29,10 @@ their GDS is empty.
 Placement
 ---------
 
-- The SerDes pins are the south edge of the block, directly on the die edge,
-  lane L under its own column. Their input buffers sit inside the
-  partitions.
+- The SerDes pins are on the south edge of the block, on M3, lane L under
+  its own column. Each data and lock pin meets one buffer in a band of 12
+  rows (3.24 um) between the die edge and the partitions, and each rx_clk
+  pin a wire of the same length to its partition.
 - The egress bus leaves on the north edge on M7, in two groups between the
   SRAM clusters, and core_clk enters at the centre of the north edge.
 - The register port, the resets and the scan ports are on the west edge.

@@ -474,8 +474,9 @@ level               size                reason
 partition           77.76 x 99.36 um    56% at floorplan, so that the tree, hold and
                                         port buffers end at 57.3% (limit 58%);
                                         the width lies on the M3, M5 and site grids
-top                 311.04 x 158.22 um  four partitions of 77.76 um side by side,
-                                        and a north strip of 58.86 um
+top                 311.04 x 161.46 um  four partitions of 77.76 um side by side,
+                                        a north strip of 58.86 um and a band of
+                                        3.24 um under the partitions
 ==================  ==================  ==========================================
 
 The north strip is sized at 35% of the top's own cells and SRAMs, not 52%.
@@ -491,15 +492,19 @@ Proposed freeze
 We propose to freeze the RTL at e43159c, the last commit that changed rtl/,
 whose partition has passed sign-off. The outline that joins the limits at
 the freeze is the one the layouts set: a partition of 77.76 x 99.36 um
-(die_area_um2 7,726.2) and a die of 311.04 x 158.22 um (die_area_um2
-49,212.7). The top's strip height stays open with the routing of its strip.
+(die_area_um2 7,726.2) and a die of 311.04 x 161.46 um (die_area_um2
+50,220.5). The top's strip height stays open with the routing of its strip.
 
 Placement
 ~~~~~~~~~
 
-- The four partitions abut along the south edge, about 78 x 90 um each,
-  u_group_0 in the west. The top's own cells sit only in the north strip,
-  about 35 um high.
+- The four partitions sit side by side along the south edge, 77.76 x 99.36
+  um each, u_group_0 in the west, over a band of 12 rows that holds one
+  buffer for each SerDes data and lock port. The top's other cells sit in
+  the north strip, 58.86 um high.
+- Rows run on under the partitions, covered by a hard placement blockage,
+  because the open placement checker fails on rows that stop and start
+  again over the die's height.
 - Each lane is a column about 13 um wide (78 / 6). Its rx logic lies in the
   south part, under its own pins, and its elastic buffer and core logic in
   the north part. The elastic buffer storage, both pointers and their
@@ -532,7 +537,8 @@ partition  south   rx_clk, serdes_data, serdes_lock, serdes_relock
 partition  north   core_clk, core_reset, rx_rst_n, lane_*, csr_*, scan ports
 =========  ======  ==========================================================
 
-The SerDes pins of lane L lie under the lane's own column, on the die edge.
+The SerDes pins of lane L lie under the lane's own column, on the die edge,
+each on the M3 track nearest its partition pin.
 
 Clock plan
 ----------

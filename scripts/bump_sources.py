@@ -43,7 +43,9 @@ def main():
         for x, y in sites(net, args.width, args.height):
             for dx in columns():
                 for dy in ROWS:
-                    points.append(f'["M9", {x + dx:.1f}, {y + dy:.1f}]')
+                    # A pad over the die's edge feeds only the straps inside it.
+                    if 0 < x + dx < args.width and 0 < y + dy < args.height:
+                        points.append(f'["M9", {x + dx:.1f}, {y + dy:.1f}]')
         print(f"sources.{net} = [{', '.join(points)}]")
 
 

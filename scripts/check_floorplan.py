@@ -139,7 +139,7 @@ def read_lef(paths):
 # DEF
 # Sections that carry nothing for these checks are skipped whole. Any other
 # statement that the reader does not know fails the run.
-SKIPPED_SECTIONS = {"VIAS", "REGIONS", "GROUPS", "BLOCKAGES", "NONDEFAULTRULES",
+SKIPPED_SECTIONS = {"VIAS", "REGIONS", "GROUPS", "NONDEFAULTRULES",
                     "PROPERTYDEFINITIONS", "FILLS", "STYLES", "SCANCHAINS"}
 SKIPPED_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY",
                       "HISTORY", "TRACKS", "GCELLGRID", "NAMESCASESENSITIVE"}
@@ -205,6 +205,33 @@ def parse_component(words):
         else:
             raise ValueError(f"keyword {keyword}")
     return component
+
+
+# Only a hard placement blockage keeps every cell out; routing, soft and
+# partial blockages give nothing.
+def hard_placement_blockage(words):
+    if len(words) < 2 or words[1] not in ("PLACEMENT", "LAYER"):
+        raise ValueError(f"blockage {' '.join(words[:3])}")
+    hard = words[1] == "PLACEMENT"
+    rects = []
+    index = 2
+    while index < len(words):
+        if words[index] == "+":
+            keyword = words[index + 1]
+            if keyword in ("SOFT", "PARTIAL"):
+                hard = False
+            index += 2
+            if keyword in ("PARTIAL", "COMPONENT", "SPACING", "DESIGNRULEWIDTH", "MASK"):
+                index += 1
+        elif words[index] == "RECT":
+            x0, y0, index = parse_point(words, index + 1)
+            x1, y1, index = parse_point(words, index)
+            rects.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif words[index] == "LAYER" or words[1] == "LAYER" and index == 2:
+            index += 1
+        else:
+            raise ValueError(f"blockage word {words[index]}")
+    return rects if hard else []
 
 
 def parse_pin(words):
@@ -278,7 +305,7 @@ def net_layers(words):
 def read_def(path):
     if not Path(path).is_file():
         raise ReadError(f"no DEF {path}")
-    design = {"die": None, "dbu": None, "rows": [], "components": {}, "pins": {},
+    design = {"die": None, "dbu": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
               "signal_layers": set(), "supply_layers": set(), "sections": set()}
     section = None
     for number, words in def_statements(path):
@@ -304,7 +331,9 @@ def read_def(path):
                     design["signal_layers"] |= net_layers(words)
                 elif section == "SPECIALNETS":
                     design["supply_layers"] |= net_layers(words)
-            elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") or head in SKIPPED_SECTIONS:
+                elif section == "BLOCKAGES":
+                    design["blockages"] += hard_placement_blockage(words)
+            elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES") or head in SKIPPED_SECTIONS:
                 section = head
             elif head == "UNITS":
                 design["dbu"] = int(words[3])
@@ -513,8 +542,14 @@ def check_keepouts(report, level, design, masters, settings):
     faults = []
     for row in row_boxes(design, design["sites"]):
         for component, keepout in keepouts:
-            if overlap(row, keepout):
-                faults.append(f"a row at y = {um(row[1], dbu):.3f} enters the keep-out of {component['name']}")
+            if not overlap(row, keepout):
+                continue
+            inside = (max(row[0], keepout[0]), max(row[1], keepout[1]),
+                      min(row[2], keepout[2]), min(row[3], keepout[3]))
+            if any(b[0] <= inside[0] and b[1] <= inside[1] and b[2] >= inside[2] and b[3] >= inside[3]
+                   for b in design["blockages"]):
+                continue
+            faults.append(f"a row at y = {um(row[1], dbu):.3f} enters the keep-out of {component['name']}")
     for component in design["components"].values():
         master = masters[component["master"]]
         if master["class"].startswith("BLOCK"):

@@ -63,23 +63,25 @@ set die_width [expr {[llength $groups] * $group_width}]
 set group_rows [expr {int(ceil($group_height / $row_height - 1e-6))}]
 set needed_rows [expr {int(ceil(($top_area + $sram_area) / $target_utilization / $die_width / $row_height))}]
 set strip_rows [expr {max($strip_min_rows, $needed_rows)}]
-set die_height [expr {($group_rows + $strip_rows) * $row_height}]
+set die_height [expr {($serdes_band_rows + $group_rows + $strip_rows) * $row_height}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 set strip_area [expr {$die_width * $die_height - [llength $groups] * $group_width * $group_height}]
-set strip_bottom [expr {$group_rows * $row_height}]
+set band_top [expr {$serdes_band_rows * $row_height}]
+set strip_bottom [expr {$band_top + $group_rows * $row_height}]
 puts [format "outline %.3f x %.3f um, partitions %.3f x %.3f um, strip %.3f um from y = %.3f" \
   $die_width $die_height $group_width $group_height [expr {$die_height - $strip_bottom}] $strip_bottom]
 puts [format "top cells %.1f um2, SRAMs %.1f um2, strip %d rows (%d needed at %.0f%%), utilization %.1f%%" \
   $top_area $sram_area $strip_rows $needed_rows [expr {100 * $target_utilization}] \
   [expr {100 * ($top_area + $sram_area) / $strip_area}]]
 
-# The partitions abut along the south edge, so that their SerDes pins lie on
-# the die edge.
+# The partitions sit side by side over a band of rows that holds the SerDes
+# ports' buffers, so that every SerDes port meets a buffer and a wire at the
+# top.
 foreach entry $groups {
   lassign $entry index inst
-  place_macro -macro_name [$inst getName] -location [list [expr {$index * $group_width}] 0] \
+  place_macro -macro_name [$inst getName] -location [list [expr {$index * $group_width}] $band_top] \
     -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
@@ -170,9 +172,13 @@ scan_swap
 report_top_utilization floorplan
 
 # SERDES PINS
-# Each of the top's SerDes ports is drawn exactly over the partition pin
-# that it feeds, on the same layer. A larger shape would reach into the
-# partition's obstruction, which the router counts as a short.
+# Each SerDes port lies on the south edge under the partition pin that it
+# serves, on the M3 track nearest to it that no other port holds. The top's
+# grid has no M3, so the ports meet no supply shape.
+set port_layer [$tech findLayer $serdes_port_layer]
+set port_width [um [$port_layer getWidth]]
+set tracks [lsort -integer [[$block findTrackGrid $port_layer] getGridX]]
+set wanted {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} $name]} {
@@ -180,12 +186,28 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $group_master} {
-      set box [$iterm getBBox]
-      set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-      place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
-        -location [list [um [$box xCenter]] [um [$box yCenter]]] -pin_size [list [um [$box dx]] [um [$box dy]]]
+      lappend wanted [list [[$iterm getBBox] xCenter] $name]
     }
   }
+}
+set taken [dict create]
+foreach entry [lsort -integer -index 0 $wanted] {
+  lassign $entry x name
+  set best ""
+  foreach track $tracks {
+    if {[dict exists $taken $track] || $track < $pin_depth * $dbu} {
+      continue
+    }
+    if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+      set best $track
+    }
+    if {$track > $x && $best ne ""} {
+      break
+    }
+  }
+  dict set taken $best 1
+  place_pin -pin_name $name -layer $serdes_port_layer \
+    -location [list [um $best] [expr {$pin_depth / 2}]] -pin_size [list $port_width $pin_depth]
 }
 
 # CORE CLOCK PIN
@@ -244,6 +266,38 @@ place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance 1 -m
 
 # POWER GRID
 source $flow_dir/$level/pdn.tcl
+
+# ROWS UNDER THE PARTITIONS
+# Rows run on under the partitions, because the open placement checker fails
+# on a core whose rows stop and start again. They come after the grid, so
+# that they take no rails, and a hard blockage keeps cells out of them, also
+# out of those in the partitions' halo.
+set rows [$block getRows]
+set row_sites [[lindex $rows 0] getSite]
+set row_pitch [$row_sites getHeight]
+set orients [dict create]
+set row_ys {}
+foreach row $rows {
+  set y [lindex [$row getOrigin] 1]
+  dict set orients [expr {($y / $row_pitch) % 2}] [$row getOrient]
+  lappend row_ys $y
+}
+set row_ys [lsort -integer -unique $row_ys]
+set die_dbu [expr {round($die_width * $dbu)}]
+set site_count [expr {$die_dbu / [$row_sites getWidth]}]
+set added 0
+foreach low [lrange $row_ys 0 end-1] high [lrange $row_ys 1 end] {
+  if {$high - $low == $row_pitch} {
+    continue
+  }
+  for {set y [expr {$low + $row_pitch}]} {$y < $high} {incr y $row_pitch} {
+    odb::dbRow_create $block ROW_UNDER_$added $row_sites 0 $y \
+      [dict get $orients [expr {($y / $row_pitch) % 2}]] HORIZONTAL $site_count [$row_sites getWidth]
+    incr added
+  }
+  odb::dbBlockage_create $block 0 [expr {$low + $row_pitch}] $die_dbu $high
+}
+puts "rows under the partitions: $added"
 
 run_hook floorplan
 save_stage 1_floorplan

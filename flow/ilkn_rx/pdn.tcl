@@ -43,10 +43,10 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cut_pitch
 # PARTITION GRID
 # The partitions' M5 pins join the M8 straps through via stacks, so that
 # the top keeps M6 and M7 over the partitions for signals. The halo stops
-# the strip's M5 straps short of the partitions' north pins, but below the
-# first rail of the strip.
+# the strip's and the SerDes band's M5 straps short of the partitions' pins,
+# but below the first rail beyond them.
 define_pdn_grid -name partitions -macro -cells $group_master -voltage_domains CORE \
-  -halo [list 0 0 0 [expr {$macro_halo_y / 2}]]
+  -halo [list 0 [expr {$macro_halo_y / 2}] 0 [expr {$macro_halo_y / 2}]]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen

@@ -88,12 +88,23 @@ if {$step eq "global"} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
 
-  # The SerDes ports abut their partition pins. Repair must not buffer them.
+  # SERDES PORT BUFFERS
+  # Each SerDes data and lock port gets one buffer in the band under the
+  # partitions, and repair leaves it alone. The lane clocks go straight to
+  # their partition pins, since each partition builds its own trees.
+  set serdes_buffers 0
   foreach bterm [$block getBTerms] {
-    if {[regexp {^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[} [$bterm getName]]} {
+    set name [$bterm getName]
+    if {[regexp {^rx_clk\[} $name]} {
       [$bterm getNet] setDoNotTouch 1
+    } elseif {[regexp {^(serdes_data|serdes_lock|serdes_relock)\[} $name]} {
+      set buffer [insert_buffer -buffer_cell $serdes_buffer -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name serdes_buffer -net_name serdes_buffer_net]
+      set_dont_touch $buffer
+      incr serdes_buffers
     }
   }
+  puts "serdes port buffers: $serdes_buffers"
 
   # PARTITION PIN BAND
   # Every lane word leaves its partition through the north pins and turns

@@ -45,6 +45,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 1.08                  ;# row keep-out on each SRAM side
 set macro_halo_y 0.54               ;# keeps the strip rails off the partition pins
+set serdes_band_rows 12              ;# rows under the partitions for the SerDes port buffers
+set serdes_port_layer M3
+set serdes_buffer BUFx4_ASAP7_75t_L
 set column_width 16.416             ;# logic column between facing SRAMs, 304 sites
 set max_plain_channel 12.0
 set sram_orient_west MY             ;# pins face east into the column

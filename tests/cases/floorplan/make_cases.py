@@ -86,7 +86,7 @@ def west(name, y):
 
 
 def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intruder=False,
-               serdes_x=43.0, egress_layer="M5", garbage=False):
+               serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None):
     srams = sram_places(sram_shift)
     if sram_turn is not None:
         x, y, _ = srams[sram_turn]
@@ -128,10 +128,21 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
     text = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN ilkn_rx ;",
             f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE[0])} {dbu(DIE[1])} ) ;"]
     text += rows(keepouts)
+    # Rows under the partitions, with a hard or soft blockage over them.
+    blockages = []
+    if under_rows:
+        y = 1.08
+        for index in range(4):
+            text.append(f"ROW ROW_UNDER_{index} asap7sc7p5t 0 {dbu(y + index * ROW)} "
+                        f"{'N' if index % 2 == 0 else 'FS'} DO {int(DIE[0] // SITE)} BY 1 STEP {dbu(SITE)} 0 ;")
+        soft = " + SOFT" if under_rows == "soft" else ""
+        blockages = ["BLOCKAGES 1 ;", f"    - PLACEMENT{soft} RECT ( 0 0 ) ( {dbu(DIE[0])} {dbu(GROUP_HEIGHT + HALO_Y)} ) ;",
+                     "END BLOCKAGES"]
     if garbage:
         text.append("PLACEMENTHINT everything fine ;")
     text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     text += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    text += blockages
     text += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
              f"      + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 {dbu(DIE[1])} ) ;", "END SPECIALNETS"]
     text += ["NETS 0 ;", "END NETS", "END DESIGN"]
@@ -159,6 +170,8 @@ def main():
     write_case("long_chain", flops=504)
     write_case("m8_pin", egress_layer="M8")
     write_case("unreadable", garbage=True)
+    write_case("blocked_rows", under_rows="hard")
+    write_case("soft_rows", under_rows="soft")
     settings = (HERE / "top_settings.tcl").read_text()
     (OUT / "top_settings_m8.tcl").write_text(settings.replace("M2-M7", "M2-M8"))
 

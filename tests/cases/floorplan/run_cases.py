@@ -22,6 +22,8 @@ CASES = [
     ("wide_layers", "top_settings_m8.tcl", ["routing layers"]),
     ("m8_pin", "top_settings.tcl", ["layers in the DEF"]),
     ("unreadable", "top_settings.tcl", ITEMS),
+    ("blocked_rows", "top_settings.tcl", []),
+    ("soft_rows", "top_settings.tcl", ["keep-outs"]),
 ]
 
 

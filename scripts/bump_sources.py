@@ -9,13 +9,15 @@ STRAP_WIDTH = 1.6
 ROWS = (-6.0, 0.0, 6.0)
 
 
+# Only bumps whose pad lies wholly over the die feed the block; the M9
+# straps end below a pad that overhangs the north edge.
 def sites(net, width, height):
     half = BUMP_PITCH / 2
     start = half if net == "VDD" else BUMP_PITCH
     x = start
-    while x < width:
+    while x + PAD_SIZE / 2 <= width:
         y = start
-        while y < height:
+        while y + PAD_SIZE / 2 <= height:
             yield x, y
             y += BUMP_PITCH
         x += BUMP_PITCH
@@ -43,9 +45,7 @@ def main():
         for x, y in sites(net, args.width, args.height):
             for dx in columns():
                 for dy in ROWS:
-                    # A pad over the die's edge feeds only the straps inside it.
-                    if 0 < x + dx < args.width and 0 < y + dy < args.height:
-                        points.append(f'["M9", {x + dx:.1f}, {y + dy:.1f}]')
+                    points.append(f'["M9", {x + dx:.1f}, {y + dy:.1f}]')
         print(f"sources.{net} = [{', '.join(points)}]")
 
 

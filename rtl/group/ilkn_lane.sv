@@ -90,6 +90,7 @@ module ilkn_lane
 
   ilkn_lane_config u_config (
     .clk              (lane_clk),
+    .reset            (rx_reset),
     .bit_order        (bit_order),
     .mf_length        (mf_length),
     .mf_length_toggle (mf_length_toggle),

@@ -3,6 +3,7 @@ module ilkn_lane_config
   import ilkn_pkg::*;
 (
   input  logic                clk,               // ungated lane clock
+  input  logic                reset,             // lane rx reset, synchronous
   input  logic                bit_order,         // core_clk, static in use
   input  logic [MF_LEN_W-1:0] mf_length,         // core_clk, held
   input  logic                mf_length_toggle,  // core_clk
@@ -33,8 +34,13 @@ module ilkn_lane_config
     length_seen <= length_toggle;
   end
 
+  // The length is also taken on every cycle of rx reset, because a toggle
+  // that changes an even number of times while the lane clock is stopped
+  // would otherwise leave the old length, and a lane clock that first starts
+  // after the write would leave none. A write that meets the end of reset
+  // still arrives as a toggle after it.
   always_ff @(posedge clk) begin
-    if (length_toggle != length_seen)
+    if (reset || length_toggle != length_seen)
       frame_length <= mf_length;
   end
 

@@ -170,8 +170,14 @@ Status
   modes at sign-off; the top's routed hold passes in its slack run.
 - S3: the routed top meets the decision path by 96.6 ps at SS, with the
   loop's 340 registers within 14.2 ps of each other (the top flow's report).
-- R4: the partition's sign-off IR drop is 0.443%; the top's is an estimate
-  on its first grid (1.88%), and its sign-off run is open.
+- R4: the partition's sign-off IR drop is 0.443%; the top's sign-off drop
+  on its redrawn grid is given in the README, with the partitions' power
+  counted.
+- Flat timing across both levels passes at SS and FF in both modes; hold
+  inside the partitions is no worse flat than in their own runs.
+- The registers run found that two MF_LENGTH writes with the lane clocks
+  stopped in rx reset left the old length. The lanes now load the length
+  in every cycle of rx reset (6588959).
 - R13: the first synthesis set the partition at 77.76 x 99.36 um.
 
 The reference model's tests (``tests/test_model.py``) decode the lane vectors

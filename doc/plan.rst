@@ -480,7 +480,8 @@ top                 311.04 x 161.46 um  four partitions of 77.76 um side by side
 ==================  ==================  ==========================================
 
 The north strip is sized at 35% of the top's own cells and SRAMs, not 52%.
-At 52%, 45% and 40% global routing overflowed, because the SRAMs block M1
+At 52%, 45% and 40% global routing overflowed (and again at 52% and 45%
+with the narrow M8 grid), because the SRAMs block M1
 to M4 over most of the strip and every lane word turns sideways above the
 partition pins towards its SRAM. The outline is therefore about 2:1 instead
 of 2.5:1, and the band between the partitions and the SRAMs is about 30 um
@@ -489,8 +490,10 @@ wide, over the 12 um limit for plain channels. Both stand as open items.
 Proposed freeze
 ~~~~~~~~~~~~~~~
 
-We propose to freeze the RTL at e43159c, the last commit that changed rtl/,
-whose partition has passed sign-off. The outline that joins the limits at
+We propose to freeze the RTL at 6588959, the last commit that changed rtl/.
+It makes each lane take the meta-frame length in every cycle of rx reset,
+after the bench showed that two writes with the lane clocks stopped left
+the old length. The outline that joins the limits at
 the freeze is the one the layouts set: a partition of 77.76 x 99.36 um
 (die_area_um2 7,726.2) and a die of 311.04 x 161.46 um (die_area_um2
 50,220.5). The top's strip height stays open with the routing of its strip.

@@ -29,6 +29,10 @@ top sign-off 2                0cf72a1    routed, GDS      +28.5       0         
 group sign-off 6              2ca7924    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; deterministic GDS
 top IR with partition power   2ca7924    routed, GDS      n/a         n/a        n/a         0         n/a    5,061   1.786% VSS, 104.4 mW
 flat timing, both levels      f793a92    routed           +33.7       0          +4.9        n/a       n/a    n/a     0cf72a1 top, 2ca7924 partition
+top SerDes band, partial      37b3f34    routed, GDS      +32.7       0          +7.2        0         n/a    5,424   port_buffers and parasitics pass
+top sign-off 3                37b3f34    routed, GDS      +32.7       0          +7.2        0         0      5,424   FAIL: ir feed point, record
+group sign-off 7 (recorded)   6588959    routed, GDS      +51.5       0          +9.5        0         0      4,298   SIGNOFF PASS; MF_LENGTH fix
+flat timing, both levels      6588959    routed           +36.1       0          +8.3        n/a       n/a    n/a     current layouts
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

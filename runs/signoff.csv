@@ -1,18 +1,18 @@
 name,figure,value
 ilkn_lane_group,bench_line_rate_pct,100
-ilkn_lane_group,cell_area_um2,4280.94
+ilkn_lane_group,cell_area_um2,4298.45
 ilkn_lane_group,core_area_um2,7536.11
 ilkn_lane_group,die_area_um2,7726.23
 ilkn_lane_group,excepted_endpoints,1272
 ilkn_lane_group,exceptions,14
-ilkn_lane_group,hold_slack_ns,0.004031
+ilkn_lane_group,hold_slack_ns,0.009467
 ilkn_lane_group,max_delays_ns,0.85
 ilkn_lane_group,period_ns,0.8333
-ilkn_lane_group,power_mw,11.5681
-ilkn_lane_group,setup_slack_ns,0.074084
-ilkn_lane_group,synth_cells,22890
+ilkn_lane_group,power_mw,11.603
+ilkn_lane_group,setup_slack_ns,0.051451
+ilkn_lane_group,synth_cells,22960
 ilkn_lane_group,timed_endpoints,24566
-ilkn_lane_group,wire_length_um,130106
+ilkn_lane_group,wire_length_um,130545
 ilkn_rx,bench_line_rate_pct,100
 ilkn_rx,cell_area_um2,5165.42
 ilkn_rx,core_area_um2,18139.9

@@ -11,47 +11,47 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 ![top layout, M3 to M5 and M7](doc/layout.png)
 
 **Status: not signed off.** The partition `ilkn_lane_group` has SIGNOFF PASS
-(run 6, commit 2ca7924). The top's second whole sign-off run (0cf72a1, on the
-redrawn power grid) passes DRC, timing, IR and every other judged check
-except three, which stay open as limits of the sign-off checks ("tool:" rows
-below); its verdict was FAIL only because the partition's GDS had been
-re-merged with new time stamps since the partition's run, and because its
-figures were not yet recorded. Flat timing across the levels and the scan
-shift through every stitched chain pass.
+(run 7, commit 6588959, recorded in runs/signoff.csv). The top's last
+complete whole run (run 3, 37b3f34, runs/top-signoff-3.txt) passes DRC,
+LVS, routing, slack, clocks, electrical, parasitics and every other judged
+check except three: its IR check stopped on a bump feed point above the
+straps (mended in 3504552), its figures were not yet recorded, and one
+item stays open as a limit of the checks (below). Flat timing across the
+levels and the scan shift through every stitched chain pass on the current
+layouts.
 
 ## Targets and results
 
 Each figure names its run; runs/runs.rst lists every run with its commit.
-"group 6" is the partition's sign-off run 6 (2ca7924), "top 2" the top's
-second sign-off run (0cf72a1; summary in runs/top-signoff-2.txt), "top IR"
-the top's levels, power and IR run with the partition's power counted
-(2ca7924), "flat" the project's flat timing on those layouts, "clock report"
-the project's Gray-bus and clock-tree report on the same layouts. Sign-off's
-own clock_skew_ns at the top reads 80.1 ps, over the top's registers of
-every clock.
+"group 7" is the partition's sign-off run 7 (6588959), "top 3" the top's
+third whole sign-off run (37b3f34), "flow" the final reports of the current
+layouts (6588959), "flat" the project's flat timing and "clock report" its
+Gray-bus and clock-tree report on those layouts. Sign-off's own
+clock_skew_ns at the top reads 80 ps over the top's registers of every
+clock.
 
 | target | bar | partition | top | run |
 |---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +74.1 / +182.2 / +206.5 ps | +28.5 / +183.0 / +231.5 ps | group 6, top 2 |
-| hold slack, func, SS / TT / FF | >= 0 | +25.3 / +13.1 / +4.1 ps | +29.6 / +14.4 / +8.5 ps | group 6, top 2 |
-| shift mode, setup / hold, worst corner | >= 0 | +168.9 / +4.0 ps | +594.6 / +8.6 ps | group 6, top 2 |
-| flat timing, both levels linked, setup SS / hold FF | >= 0 | +70.4 / +4.9 ps inside the partitions | +33.7 / +8.4 ps | flat |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 6, top 2 |
-| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 177.5 ps mean, 3.9 ps skew (SS) | 372.2 / 31.7 ps (SS) | clock report |
-| rx_clk insertion from the pin / skew | <= 350 / 80 ps | 178.6 / 48.3 ps worst lane (SS) | n/a | clock report |
-| Gray buses: spread / delay to first stage | <= 250 / 600 ps | 14.4 / 205.0 ps worst (SS) | n/a | clock report |
-| power, workload at TT | estimate 80-120 mW | 11.6 mW | 104.4 mW (partitions 4 x 11.6) | group 6, top IR |
-| utilization | 58% / 52% | 57.3% | 35% (see open items) | group 6, top flow |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 6, top 2 |
-| static IR drop | 0.5% / 2.0% | 0.443% | 1.786% VSS (SRAMs' typical view: estimate) | group 6, top IR |
-| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 0 judged markers, pass, 0 | group 6, top 2 |
+| setup slack, func, SS / TT / FF | >= 0 | +51.5 / +174.3 / +198.6 ps | +32.7 ps at SS | group 7, top 3 |
+| hold slack, func, worst corner | >= 0 | +9.5 ps (FF) | +7.2 ps (FF) | group 7, top 3 |
+| shift mode, setup / hold, worst corner | >= 0 | +148.8 / +9.5 ps | pass | group 7, top 3 |
+| flat timing, both levels linked, setup SS / hold FF | >= 0 | +57.3 / +10.4 ps inside the partitions | +36.1 / +8.3 ps | flat |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 7, top 3 |
+| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 200.3 ps latency | 380.8 / 29.7 ps (SS) | group 7, clock report |
+| rx_clk insertion from the pin / skew | <= 350 / 80 ps | 190.3 / 48.8 ps worst lane (SS) | n/a | clock report |
+| Gray buses: spread / delay to first stage | <= 250 / 600 ps | 25.9 / 258.3 ps worst (SS) | n/a | clock report |
+| power, workload at TT | estimate 80-120 mW | 11.6 mW | 105.5 mW (partitions 4 x 11.6) | group 7, top 3 |
+| utilization | 58% / 52% | 57.3% | 35% (see open items) | group 7, flow |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 7, top 3 |
+| static IR drop | 0.5% / 2.0% | 0.401% | 1.786% VSS on the same grid (SRAMs' typical view: estimate) | group 7, top IR run (2ca7924) |
+| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 0 judged markers, pass, 0 | group 7, top 3 |
 | scan chains shifted through | every chain | 12 of 12 | 60 of 60 (partitions' through the top's ports) | make scan-shift |
 | SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | synthesis |
 | line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | bench |
-| mutants caught | 26/30, 14/20 | 26/30, 18/20 | 28/30, 19/20 | group 6, top 2 |
+| mutants caught | 26/30, 14/20 | 27/30, 18/20 | 28/30, 19/20 | group 7, top 2 |
 
-RTL freeze is proposed at e43159c, with the outline of the plan ("Proposed
-freeze"): partition 77.76 x 99.36 um, die 311.04 x 158.22 um.
+RTL freeze is proposed at 6588959, with the outline of the plan ("Proposed
+freeze"): partition 77.76 x 99.36 um, die 311.04 x 161.46 um.
 
 ## Open items
 
@@ -60,18 +60,23 @@ signoff/pending lists each with its figure. In short:
 - The top's north strip is sized at 35%, because global routing overflowed
   at the partitions' north edge with the strip at 52%, 45% and 40%, and again
   at 52% and 45% with the redrawn grid. The outline is therefore 311.04 x
-  158.22 um (about 2:1, not 2.5:1), and the band between the partitions and
-  the SRAMs is 30 um wide, over the 12 um limit for plain channels.
-- Three items of the top stay open as limits of the sign-off checks, tried
-  again with the current version of the command: the 816 abutted SerDes
-  ports have their buffers inside the partitions, the 840 abutted nets hold
-  no wire to extract, and a hardened block takes one timing view per corner,
-  so the partitions' scan outputs show as unconstrained in shift mode. The
-  partition's own passing checks stand in.
+  161.46 um (about 1.9:1, not 2.5:1), and the band between the partitions
+  and the SRAMs is 29 um wide, over the 12 um limit for plain channels.
+- One item of the top stays open as a limit of the sign-off checks, tried
+  again with the current version of the command: a hardened block takes one
+  timing view per corner, so the partitions' scan outputs show as
+  unconstrained in shift mode. The partition's own shift-mode run and the
+  project's flat timing stand in.
 - The top's IR drop of 1.79% leaves 0.21% to its 2.0% limit. The narrow M8
   straps that the M6 width rule calls for raised it from 1.20%.
 - The locked limits plan 56,000 cells a partition and 30,000 at the top, twice
-  the requirements' 28,000 and 15,000. Synthesis gives 22,866 and 21,276.
+  the requirements' 28,000 and 15,000. Synthesis gives 22,960 and 21,276.
+- Not run in the bench's twelve runs: saturation (66 s, passes by hand) and
+  MF_LENGTH 8192. Mutant survivors with no effect at the ports under the
+  specification are listed in runs/bench-mutant-survivors.rst.
+- The ECO stage runs on the routed databases and had nothing to fix; sign-off
+  reads the finish stage's files, so an ECO that changes anything must also
+  write them.
 
 ## Building and testing
 

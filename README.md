@@ -10,45 +10,44 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 ![top layout, M3 to M5 and M7](doc/layout.png)
 
-**Status: not signed off.** The partition `ilkn_lane_group` has SIGNOFF PASS
-(run 7, commit 6588959, recorded in runs/signoff.csv). The top's last
-complete whole run (run 3, 37b3f34, runs/top-signoff-3.txt) passes DRC,
-LVS, routing, slack, clocks, electrical, parasitics and every other judged
-check except three: its IR check stopped on a bump feed point above the
-straps (mended in 3504552), its figures were not yet recorded, and one
-item stays open as a limit of the checks (below). Flat timing across the
-levels and the scan shift through every stitched chain pass on the current
+**Status: SIGNOFF OPEN at the top, SIGNOFF PASS in the partition.** The
+partition `ilkn_lane_group` has SIGNOFF PASS (run 7, commit 6588959). The
+top `ilkn_rx` ends in SIGNOFF OPEN (run 4, commit 84503ec, both recorded in
+runs/signoff.csv, summary in runs/top-signoff-4.txt): every judged check
+passes, DRC, LVS, IR, slack and clocks among them, except one item left
+open as a limit of the sign-off checks (below). Flat timing across the
+levels and the scan shift through every stitched chain pass on the same
 layouts.
 
 ## Targets and results
 
 Each figure names its run; runs/runs.rst lists every run with its commit.
-"group 7" is the partition's sign-off run 7 (6588959), "top 3" the top's
-third whole sign-off run (37b3f34), "flow" the final reports of the current
-layouts (6588959), "flat" the project's flat timing and "clock report" its
+"group 7" is the partition's sign-off run 7 (6588959), "top 4" the top's
+fourth whole sign-off run (84503ec), "flow" the final reports of the same
+layouts, "flat" the project's flat timing and "clock report" its
 Gray-bus and clock-tree report on those layouts. Sign-off's own
-clock_skew_ns at the top reads 80 ps over the top's registers of every
-clock.
+clock_skew_ns at the top reads 101.5 ps over the top's registers of
+every clock.
 
 | target | bar | partition | top | run |
 |---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +51.5 / +174.3 / +198.6 ps | +32.7 ps at SS | group 7, top 3 |
-| hold slack, func, worst corner | >= 0 | +9.5 ps (FF) | +7.2 ps (FF) | group 7, top 3 |
-| shift mode, setup / hold, worst corner | >= 0 | +148.8 / +9.5 ps | pass | group 7, top 3 |
+| setup slack, func, SS / TT / FF | >= 0 | +51.5 / +174.3 / +198.6 ps | +35.5 / +148.8 / +211.0 ps | group 7, top 4 |
+| hold slack, func, SS / TT / FF | >= 0 | +30.5 / +18.6 / +9.5 ps | +26.9 / +17.1 / +8.5 ps | group 7, top 4 |
+| shift mode, setup / hold, worst corner | >= 0 | +148.8 / +9.5 ps | +595.9 / +8.5 ps | group 7, top 4 |
 | flat timing, both levels linked, setup SS / hold FF | >= 0 | +57.3 / +10.4 ps inside the partitions | +36.1 / +8.3 ps | flat |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 7, top 3 |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 7, top 4 |
 | core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 200.3 ps latency | 380.8 / 29.7 ps (SS) | group 7, clock report |
 | rx_clk insertion from the pin / skew | <= 350 / 80 ps | 190.3 / 48.8 ps worst lane (SS) | n/a | clock report |
 | Gray buses: spread / delay to first stage | <= 250 / 600 ps | 25.9 / 258.3 ps worst (SS) | n/a | clock report |
-| power, workload at TT | estimate 80-120 mW | 11.6 mW | 105.5 mW (partitions 4 x 11.6) | group 7, top 3 |
+| power, workload at TT | estimate 80-120 mW | 11.6 mW | 105.4 mW (partitions 4 x 11.6) | group 7, top 4 |
 | utilization | 58% / 52% | 57.3% | 35% (see open items) | group 7, flow |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 7, top 3 |
-| static IR drop | 0.5% / 2.0% | 0.401% | 1.786% VSS on the same grid (SRAMs' typical view: estimate) | group 7, top IR run (2ca7924) |
-| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 0 judged markers, pass, 0 | group 7, top 3 |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 7, top 4 |
+| static IR drop | 0.5% / 2.0% | 0.401% | 1.598% VSS (SRAMs' typical view: estimate) | group 7, top 4 |
+| DRC, LVS, router | clean | 0 judged markers, pass, 0 | 0 judged markers, pass, 0 | group 7, top 4 |
 | scan chains shifted through | every chain | 12 of 12 | 60 of 60 (partitions' through the top's ports) | make scan-shift |
 | SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | synthesis |
 | line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | bench |
-| mutants caught | 26/30, 14/20 | 27/30, 18/20 | 28/30, 19/20 | group 7, top 2 |
+| mutants caught | 26/30, 14/20 | 27/30, 18/20 | 28/30, 20/20 | group 7, top 4 |
 
 RTL freeze is proposed at 6588959, with the outline of the plan ("Proposed
 freeze"): partition 77.76 x 99.36 um, die 311.04 x 161.46 um.
@@ -67,7 +66,7 @@ signoff/pending lists each with its figure. In short:
   timing view per corner, so the partitions' scan outputs show as
   unconstrained in shift mode. The partition's own shift-mode run and the
   project's flat timing stand in.
-- The top's IR drop of 1.79% leaves 0.21% to its 2.0% limit. The narrow M8
+- The top's IR drop of 1.60% leaves 0.40% to its 2.0% limit. The narrow M8
   straps that the M6 width rule calls for raised it from 1.20%.
 - The locked limits plan 56,000 cells a partition and 30,000 at the top, twice
   the requirements' 28,000 and 15,000. Synthesis gives 22,960 and 21,276.

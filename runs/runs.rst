@@ -33,7 +33,7 @@ top SerDes band, partial      37b3f34    routed, GDS      +32.7       0         
 top sign-off 3                37b3f34    routed, GDS      +32.7       0          +7.2        0         0      5,424   FAIL: ir feed point, record
 group sign-off 7 (recorded)   6588959    routed, GDS      +51.5       0          +9.5        0         0      4,298   SIGNOFF PASS; MF_LENGTH fix
 flat timing, both levels      6588959    routed           +36.1       0          +8.3        n/a       n/a    n/a     current layouts
-top sign-off 4 (recorded)     84503ec    routed, GDS      +35.5       0          +8.5        0         0      5,424   SIGNOFF OPEN; one tool row
+top sign-off 4 (recorded)     6588959    routed, GDS      +35.5       0          +8.5        0         0      5,424   SIGNOFF OPEN; one tool row
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -12,7 +12,7 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 **Status: SIGNOFF OPEN at the top, SIGNOFF PASS in the partition.** The
 partition `ilkn_lane_group` has SIGNOFF PASS (run 7, commit 6588959). The
-top `ilkn_rx` ends in SIGNOFF OPEN (run 4, commit 84503ec, both recorded in
+top `ilkn_rx` ends in SIGNOFF OPEN (run 4, commit 6588959, both recorded in
 runs/signoff.csv, summary in runs/top-signoff-4.txt): every judged check
 passes, DRC, LVS, IR, slack and clocks among them, except one item left
 open as a limit of the sign-off checks (below). Flat timing across the
@@ -23,7 +23,7 @@ layouts.
 
 Each figure names its run; runs/runs.rst lists every run with its commit.
 "group 7" is the partition's sign-off run 7 (6588959), "top 4" the top's
-fourth whole sign-off run (84503ec), "flow" the final reports of the same
+fourth whole sign-off run (6588959), "flow" the final reports of the same
 layouts, "flat" the project's flat timing and "clock report" its
 Gray-bus and clock-tree report on those layouts. Sign-off's own
 clock_skew_ns at the top reads 101.5 ps over the top's registers of

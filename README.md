@@ -8,7 +8,7 @@ elastic buffer into the 1.2 GHz core clock. Four hardened partitions
 top (`ilkn_rx`) deskews the lanes in twelve SRAM FIFOs, aligns them on the
 sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
-![top layout, M3 to M5 and M7](doc/layout.png)
+![top layout, M3 to M5 and M7, as signed in run 4 (6588959)](doc/layout.png)
 
 **Status: SIGNOFF OPEN at the top, SIGNOFF PASS in the partition.** The
 partition `ilkn_lane_group` has SIGNOFF PASS (run 7, commit 6588959). The

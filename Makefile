@@ -15,7 +15,7 @@ all: synth
 
 # OWN CHECKS
 .PHONY: check-floorplan test-floorplan fourstate test-fourstate scan-shift scan-shift-group scan-shift-top \
-  test-scan-shift
+  test-scan-shift test-merge-views
 check-floorplan:
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
@@ -98,6 +98,24 @@ test-flat-timing: $(FLAT_INPUTS)
 	grep -q "^FLAT FAIL SS func: session exited with 1, 100 nets or drivers without parasitics$$" \
 	  $(FLAT_DIR)/test/cut.out
 
+# Each corner's partition view takes its scan outputs' arcs from the
+# shift-mode view (flow/ilkn_lane_group/rules.mk). A stand-in pair must merge
+# to one arc set with the constant marker gone, and a shift view whose scan
+# output has no arc must stop the merge.
+VIEW_CASES := tests/cases/views
+test-merge-views:
+	@mkdir -p $(BUILD)/checks/views
+	python3 scripts/merge_scan_views.py $(VIEW_CASES)/func.lib $(VIEW_CASES)/shift.lib \
+	  $(BUILD)/checks/views/merged.lib --pins 'scan_out[*]'
+	grep -q 'cell_fall(shift_template_2)' $(BUILD)/checks/views/merged.lib
+	grep -q 'lu_table_template(shift_template_2)' $(BUILD)/checks/views/merged.lib
+	! grep -q 'same_signal :' $(BUILD)/checks/views/merged.lib
+	rm -f $(BUILD)/checks/views/no_arc.lib
+	! python3 scripts/merge_scan_views.py $(VIEW_CASES)/func.lib $(VIEW_CASES)/shift_no_arc.lib \
+	  $(BUILD)/checks/views/no_arc.lib --pins 'scan_out[*]' > $(BUILD)/checks/views/no_arc.out 2>&1
+	grep -q 'pin scan_out\[0\] has no timing group in the shift view' $(BUILD)/checks/views/no_arc.out
+	test ! -e $(BUILD)/checks/views/no_arc.lib
+
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, mutants and constraints; the flow
 # runs the partition to GDS, its netlist is proved equal to the RTL and its
@@ -123,7 +141,7 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report
+	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the

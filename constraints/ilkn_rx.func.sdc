@@ -54,9 +54,8 @@ set_case_analysis 0 [get_ports scan_clk]
 set_disable_timing -from B1 -to Y [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_mux]
 
 # Each partition gates its scan outputs with test_mode, so they are 0 in
-# functional mode. Their timing views are written in functional mode and
-# carry no arc to these pins, which would otherwise leave the top's scan_out
-# ports unconstrained.
+# functional mode. Their timing views carry the shift-mode arcs from core_clk
+# to these pins, which this holds off in functional mode as the gate does.
 if {!$flat_partitions} {
     set_case_analysis 0 [get_pins u_group_*/scan_out*]
 }

@@ -117,10 +117,25 @@ $(GROUP_VIEWS)/ilkn_lane_group.lef: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/st
 	set -o pipefail; $(GROUP_ENV) VIEW=lef VIEW_DIR=$(GROUP_VIEWS) $(PNR) -exit $(GROUP_FLOW)/views.tcl \
 	  2>&1 | tee $(GROUP_LAYOUT)/logs/views_lef.log || { rm -f $@; exit 1; }
 
-$(GROUP_VIEWS)/ilkn_lane_group_%.lib: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/stamps/views.sha
-	@mkdir -p $(GROUP_VIEWS)
-	set -o pipefail; $(GROUP_ENV) VIEW=$* VIEW_DIR=$(GROUP_VIEWS) $(PNR) -exit $(GROUP_FLOW)/views.tcl \
+# A view is written for one mode. The functional view has no arc on the
+# scan outputs, which test_mode holds at 0 there, so each corner's view also
+# takes those arcs from a shift-mode view of the same corner.
+$(GROUP_VIEWS)/func/ilkn_lane_group_%.lib: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/stamps/views.sha
+	@mkdir -p $(@D)
+	set -o pipefail; $(GROUP_ENV) VIEW=$* VIEW_DIR=$(@D) $(PNR) -exit $(GROUP_FLOW)/views.tcl \
 	  2>&1 | tee $(GROUP_LAYOUT)/logs/views_$*.log || { rm -f $@; exit 1; }
+
+$(GROUP_VIEWS)/shift/ilkn_lane_group_%.lib: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/stamps/views.sha
+	@mkdir -p $(@D)
+	set -o pipefail; $(GROUP_ENV) SDC_FILE=$(GROUP_SHIFT_SDC) VIEW=$* VIEW_DIR=$(@D) \
+	  $(PNR) -exit $(GROUP_FLOW)/views.tcl 2>&1 | tee $(GROUP_LAYOUT)/logs/views_$*_shift.log || { rm -f $@; exit 1; }
+
+$(GROUP_VIEWS)/ilkn_lane_group_%.lib: $(GROUP_VIEWS)/func/ilkn_lane_group_%.lib \
+  $(GROUP_VIEWS)/shift/ilkn_lane_group_%.lib scripts/merge_scan_views.py
+	python3 scripts/merge_scan_views.py $(GROUP_VIEWS)/func/ilkn_lane_group_$*.lib \
+	  $(GROUP_VIEWS)/shift/ilkn_lane_group_$*.lib $@ --pins 'scan_out[*]'
+
+.SECONDARY: $(foreach c,SS TT FF,$(GROUP_VIEWS)/func/ilkn_lane_group_$(c).lib $(GROUP_VIEWS)/shift/ilkn_lane_group_$(c).lib)
 
 # ECO
 # A scripted round on the routed database. It reads the parasitics of the

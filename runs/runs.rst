@@ -34,6 +34,9 @@ top sign-off 3                37b3f34    routed, GDS      +32.7       0         
 group sign-off 7 (recorded)   6588959    routed, GDS      +51.5       0          +9.5        0         0      4,298   SIGNOFF PASS; MF_LENGTH fix
 flat timing, both levels      6588959    routed           +36.1       0          +8.3        n/a       n/a    n/a     current layouts
 top sign-off 4 (recorded)     6588959    routed, GDS      +35.5       0          +8.5        0         0      5,424   SIGNOFF OPEN; one tool row
+top constrained, partial      595afc9    routed, GDS      +35.5       0          +8.5        0         n/a    5,402   shift scan outputs timed
+flat timing, both levels      595afc9    routed           +36.1       0          +8.8        n/a       n/a    n/a     top rebuilt on merged views
+top sign-off 5 (recorded)     81a70bf    routed, GDS      +35.5       0          +8.5        0         0      5,402   SIGNOFF PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -14,16 +14,16 @@ ilkn_lane_group,synth_cells,22960
 ilkn_lane_group,timed_endpoints,24566
 ilkn_lane_group,wire_length_um,130545
 ilkn_rx,bench_line_rate_pct,100
-ilkn_rx,cell_area_um2,5424.5
+ilkn_rx,cell_area_um2,5401.64
 ilkn_rx,core_area_um2,50220.5
 ilkn_rx,die_area_um2,50220.5
 ilkn_rx,excepted_endpoints,184
 ilkn_rx,exceptions,22
-ilkn_rx,hold_slack_ns,0.008514
+ilkn_rx,hold_slack_ns,0.00849
 ilkn_rx,max_delays_ns,0.95
 ilkn_rx,period_ns,0.8333
-ilkn_rx,power_mw,105.367
-ilkn_rx,setup_slack_ns,0.03547
+ilkn_rx,power_mw,105.395
+ilkn_rx,setup_slack_ns,0.035477
 ilkn_rx,synth_cells,21276
-ilkn_rx,timed_endpoints,27779
-ilkn_rx,wire_length_um,458109
+ilkn_rx,timed_endpoints,27827
+ilkn_rx,wire_length_um,457615

@@ -17,10 +17,17 @@ build/ilkn_rx/layout/final.gds               top GDS with the four partitions me
 build/ilkn_rx/layout/final.v                 top netlist (partitions as instances)
 build/ilkn_lane_group/layout/final.v         partition netlist
 build/ilkn_lane_group/views/*.lef            partition abstract
-build/ilkn_lane_group/views/*_{SS,TT,FF}.lib partition timing models, one corner each
+build/ilkn_lane_group/views/*_{SS,TT,FF}.lib partition timing models, one corner each (below)
 constraints/ilkn_rx.{func,shift}.sdc         top constraints by mode
 build/signoff/*/parasitics/*.spef            extracted parasitics, per corner
 ===========================================  ==========================================
+
+Each partition timing model is the functional-mode model of its corner,
+with the arcs of the twelve scan outputs taken from a shift-mode model of the
+same corner (scripts/merge_scan_views.py). The scan outputs are 0 in
+functional mode, so the chip's functional constraints should hold them at 0,
+as constraints/ilkn_rx.func.sdc does; the functional and shift-mode models
+alone lie beside it in views/func/ and views/shift/.
 
 The SRAMs are fakeregfile_64x64 of the ASAP7 platform. Their view has a
 typical corner only, so every figure that rests on it is an estimate, and

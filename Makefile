@@ -117,21 +117,28 @@ test-merge-views:
 	test ! -e $(BUILD)/checks/views/no_arc.lib
 
 # CONTINUOUS INTEGRATION
-# The sign-off command judges the bench, mutants and constraints; the flow
-# runs the partition to GDS, its netlist is proved equal to the RTL and its
-# scan chains are shifted through. Whole sign-off runs are outside CI (make signoff).
+# The sign-off command judges the bench, coverage, mutants and constraints
+# of both levels; the flow runs the partition to GDS, its netlist is proved
+# equal to the RTL and its scan chains are shifted through. Whole sign-off
+# runs are outside CI (make signoff). .ci/run starts the two bench targets
+# beside the flow, since each takes about ten minutes.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-bench ci-bench-top ci-bench-group ci-flow ci-early ci-checks
 ci: ci-model ci-bench ci-flow ci-early ci-checks
 
 ci-model:
 	python3 -m pytest tests/test_model.py -q -p no:cacheprovider
 
-ci-bench:
-	$(SIGNOFF) run signoff/ilkn_rx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ilkn_rx
-	$(SIGNOFF) run signoff/ilkn_lane_group.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group
+ci-bench: ci-bench-top ci-bench-group
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/ilkn_rx.toml --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/ilkn_rx
+
+ci-bench-group:
+	$(SIGNOFF) run signoff/ilkn_lane_group.toml --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group
 
 ci-flow: synth place-group equiv-group final-group
 

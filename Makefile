@@ -211,3 +211,5 @@ test-clock-report:
 	grep -q "^FAIL  gray g_lane\[0\].u_lane.u_elastic_buffer.read_gray\[2\] .*reaches 0 first synchronizer stages" $(CLOCK_REPORT_DIR)/gray_detour.out
 	grep -q "^3 passed, 3 failed" $(CLOCK_REPORT_DIR)/gray_detour.out
 
+# HAND-OFF
+include handoff.mk

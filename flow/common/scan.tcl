@@ -167,6 +167,94 @@ proc data_loads {iterm} {
   return $loads
 }
 
+# EARLY REGISTERS
+# Registers that a level clocks ahead of the rest of their tree: those at
+# the given ports, and every register that they feed through one cell at
+# most on the ungated part of the same tree, since such short paths cannot
+# absorb the lead. The clock tree script hangs them on an early branch, and
+# the stitch orders them last in their chains.
+proc behind_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    if {![is_repeater $cell]} {
+      return 0
+    }
+    set net [[signal_iterm $cell INPUT] getNet]
+  }
+  return 0
+}
+
+# Register pins within one cell of a net, downstream or upstream.
+proc registers_near {net downstream} {
+  set found {}
+  set nets [list $net 1]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      if {$downstream ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isSequential]} {
+        lappend found $iterm
+      } elseif {$depth > 0} {
+        foreach next [$cell getITerms] {
+          if {($downstream ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet] [expr {$depth - 1}]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc early_registers {ports} {
+  set block [ord::get_db_block]
+  set early {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pattern $ports {
+      if {[string match $pattern [$bterm getName]]} {
+        foreach iterm [registers_near $net [expr {[$bterm getIoType] eq "INPUT"}]] {
+          dict set early [$iterm getInst] 1
+        }
+        break
+      }
+    }
+  }
+  set queue [dict keys $early]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    set tree [clock_tree_of $inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [registers_near [$output getNet] 1] {
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && ![dict exists $early $cell]
+            && [clock_tree_of $cell] eq $tree && ![behind_clock_gate $cell]} {
+          dict set early $cell 1
+          lappend queue $cell
+        }
+      }
+    }
+  }
+  return [dict keys $early]
+}
+
 # SCAN STITCH
 # One half strip, tree by tree, each tree in order of height.
 proc scan_order_leg {flops trees downward} {
@@ -306,13 +394,34 @@ proc scan_stitch {chain_file} {
 
   # Each chain starts with its core_clk flops. Its scan input then needs hold
   # padding only against the core tree, which the functional budget of that
-  # port leaves room for; an rx flop's does not. A second stage stays behind
-  # its first stage, since both are on one tree.
+  # port leaves room for; an rx flop's does not. The early registers of a
+  # level close each chain, because every other flop of their tree is
+  # clocked after them. A second stage stays behind its first stage, since
+  # both are on one tree.
+  set early {}
+  if {[info exists ::scan_early_ports]} {
+    foreach flop [early_registers $::scan_early_ports] {
+      dict set early $flop 1
+    }
+    dict for {first second} $second_stage {
+      if {[dict exists $early $first]} {
+        dict set early $second 1
+      }
+    }
+  }
   set chains [lmap chain $chains {
-    set early [lmap flop $chain { expr {[dict get $trees $flop] eq $::scan_start_clock ? $flop : [continue]} }]
-    set late [lmap flop $chain { expr {[dict get $trees $flop] ne $::scan_start_clock ? $flop : [continue]} }]
-    concat $early $late
+    set first [lmap flop $chain { expr {[dict get $trees $flop] eq $::scan_start_clock ? $flop : [continue]} }]
+    set middle [lmap flop $chain {
+      expr {[dict get $trees $flop] ne $::scan_start_clock && ![dict exists $early $flop] ? $flop : [continue]}
+    }]
+    set last [lmap flop $chain {
+      expr {[dict get $trees $flop] ne $::scan_start_clock && [dict exists $early $flop] ? $flop : [continue]}
+    }]
+    concat $first $middle $last
   }]
+  if {[dict size $early] > 0} {
+    puts "scan stitch: [dict size $early] early registers close their chains"
+  }
 
   # wire each chain
   set db [ord::get_db]

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/scan.tcl
 
 load_stage 3_place
 set other_modes [list shift $::env(SHIFT_SDC_FILE)]
@@ -42,52 +43,67 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # EARLY PORT REGISTERS
 # SerDes hold at the 120 ps minimum input delay needs the input registers
-# clocked before about 135 ps at SS, and the lock registers leave with
-# them. Both sit at the lane's pins, and they are taken off the tree onto
-# a short chain of their own, which starts beside the clock mux so that
-# the mux keeps a light load, and lands them about 50 ps ahead of the
-# other registers of the lane.
+# clocked early, and the lock registers leave with them. They and the
+# gearbox registers that they feed directly (the early registers of the scan
+# script) are taken off the tree onto a short chain of their own, which
+# starts beside the clock mux so that the mux keeps a light load. The chain
+# ends in one buffer for each cluster of these registers.
+# The mux sits in the middle of the column, where the tree builder puts it,
+# so the chain lands the registers only 30 to 40 ps ahead of the lane's
+# mean at SS. Each SerDes input therefore still takes one delay cell, which
+# also serves as its port buffer.
 set port_chains {}
 set insts_by_name {}
 foreach inst [$block getInsts] {
   dict set insts_by_name [plain_name [$inst getName]] $inst
 }
+set early_by_clock {}
+foreach inst [early_registers $scan_early_ports] {
+  dict lappend early_by_clock [clock_tree_of $inst] $inst
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set mux [dict get $insts_by_name [format $lane_prefix $lane]$clock_mux_name]
-  set iterms {}
-  set sum_x 0
-  set sum_y 0
-  foreach pin [port_register_pins [get_ports [lane_port_names $lane]]] {
-    set inst [dict get $insts_by_name [plain_name [get_full_name [get_cells -of_objects $pin]]]]
-    set iterm [$inst findITerm [get_name $pin]]
-    lappend iterms $iterm
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $iterms]}]
-  set y [expr {$sum_y / [llength $iterms]}]
   set net [[$mux findITerm Y] getNet]
-  set stage 0
-  foreach cell $port_clock_buffers {
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] lane_${lane}_port_buffer_$stage]
+  set stages [lrange $port_clock_buffers 0 end-1]
+  for {set stage 0} {$stage < [llength $stages]} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $stages $stage]] lane_${lane}_port_buffer_$stage]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block lane_${lane}_port_clock_$stage]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    if {$stage == 0} {
-      $buffer setLocation {*}[$mux getLocation]
-    } else {
-      $buffer setLocation $x $y
-    }
+    $buffer setLocation {*}[$mux getLocation]
     $buffer setPlacementStatus PLACED
-    incr stage
   }
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
+
+  set registers [lsort -integer -index 1 [lmap inst [dict get $early_by_clock rx_clk_$lane] {
+    list $inst [lindex [$inst getLocation] 1]
+  }]]
+  set clusters [expr {([llength $registers] + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set size [expr {([llength $registers] + $clusters - 1) / $clusters}]
+  set iterms {}
+  for {set cluster 0} {$cluster < $clusters} {incr cluster} {
+    set members [lrange $registers [expr {$cluster * $size}] [expr {($cluster + 1) * $size - 1}]]
+    set leaf [odb::dbInst_create $block [$db findMaster [lindex $port_clock_buffers end]] \
+      lane_${lane}_port_leaf_$cluster]
+    [$leaf findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block lane_${lane}_port_leaf_clock_$cluster]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set iterm [[lindex $member 0] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend iterms $iterm
+      lassign [[lindex $member 0] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
   }
-  puts "lane $lane: [llength $iterms] port registers on $stage early buffers"
+  puts "lane $lane: [llength $registers] early registers on $clusters buffers"
   dict set port_chains $lane [list lane_${lane}_port_buffer_0 $iterms]
 }
 
@@ -159,7 +175,7 @@ dict for {lane chain} $port_chains {
       -buffer_name lane_${lane}_port_delay -net_name lane_${lane}_port_delay_clock
     estimate_parasitics -placement
   }
-  puts [format "lane %d: port registers lead the mean by %.1f ps after %d added buffers" $lane $lead $extra]
+  puts [format "lane %d: early registers lead the mean by %.1f ps after %d added buffers" $lane $lead $extra]
 }
 report_clock_trees 4_cts_tree
 

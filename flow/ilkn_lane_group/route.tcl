@@ -25,8 +25,13 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+
+  # Hold was padded to its margin at the tree. A margin just under zero
+  # here mends only the ends that now miss. With a margin of zero or more
+  # the repair also pads every end that meets it narrowly, several hundred
+  # of them on a layout where none missed.
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   set_dont_use $hold_cells
 
   # Ports that the repairs left without a buffer of their own get one now,

@@ -38,6 +38,7 @@ set strap_m5_pitch 10.8
 set scan_chains 12
 set scan_chain_limit 500
 set scan_start_clock core_clk
+set scan_early_ports {serdes_data* serdes_lock* serdes_relock*}
 set scan_enable_port scan_en
 set scan_mode_port test_mode
 set scan_in_port scan_in
@@ -62,13 +63,14 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_cluster_size 32
 set clock_max_skew 50
 set hold_margin 8
+set routed_hold_margin -0.1             ;# ps, at global route: only ends that now miss
 set hold_pad_cell HB1xp67_ASAP7_75t_R
 set hold_pad_setup_room 45
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set clock_mux_name u_clock_mux.u_mux
 set clock_mux_pattern [string map {[ \\[ ] \\] %d *} $lane_prefix]$clock_mux_name
 set lane_tap_buffer BUFx12f_ASAP7_75t_L
-set port_clock_buffers {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_clock_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_clock_delay_buffer BUFx4f_ASAP7_75t_L
 set port_clock_lead 52
 set core_delay_buffer BUFx4f_ASAP7_75t_L

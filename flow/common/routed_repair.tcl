@@ -98,3 +98,21 @@ proc repair_routed_rounds {rounds report} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
   return [expr {[failing_ends max] + [failing_ends min]}]
 }
+
+# A sign-off run's parasitics serve an ECO round only if that run judged
+# this layout, that is if its report records the checksum of the DEF that
+# the finish stage wrote.
+proc signoff_judged_layout {signoff_out def_file} {
+  set report $signoff_out/report.json
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set suffix [file tail [file dirname [file dirname $def_file]]]/[file tail [file dirname $def_file]]/[file tail $def_file]
+  if {![regexp "\"\[^\"\]*[string map {. \\.} $suffix]\": *\"(\[0-9a-f\]+)\"" $text -> recorded]} {
+    return 0
+  }
+  return [expr {$recorded eq [lindex [exec sha256sum $def_file] 0]}]
+}

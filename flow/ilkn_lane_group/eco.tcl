@@ -12,12 +12,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # PARASITICS
-# The last sign-off run's extraction is read corner by corner where it
-# exists (SS.spef for the slow corner), so that the round repairs what
-# sign-off saw. Without it the routed wires are extracted here.
+# The last sign-off run's extraction is read corner by corner (SS.spef for
+# the slow corner) where that run judged this layout, so that the round
+# repairs what sign-off saw. Otherwise the routed wires are extracted here.
 proc read_parasitics {} {
   set found 0
-  foreach corner $::timing_corners {
+  set judged [signoff_judged_layout $::env(SIGNOFF_OUT) $::layout_dir/final.def]
+  puts "last sign-off run [expr {$judged ? "judged" : "did not judge"}] this layout"
+  foreach corner [expr {$judged ? $::timing_corners : {}}] {
     set tag [dict get {slow SS typical TT fast FF} $corner]
     set files [glob -nocomplain $::env(SIGNOFF_OUT)/parasitics/$tag.spef]
     if {[llength $files] != 1} {

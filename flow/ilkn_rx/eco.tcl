@@ -17,11 +17,13 @@ dict for {layer adjustment} $routing_adjustments {
 }
 
 # PARASITICS
-# The last sign-off run's extraction is read corner by corner where it
-# exists, so that the round repairs what sign-off saw. Without it the
-# routed wires are extracted here.
+# The last sign-off run's extraction is read corner by corner where that run
+# judged this layout, so that the round repairs what sign-off saw. Otherwise
+# the routed wires are extracted here.
 set found 0
-foreach corner $timing_corners {
+set judged [signoff_judged_layout $::env(SIGNOFF_OUT) $layout_dir/final.def]
+puts "last sign-off run [expr {$judged ? "judged" : "did not judge"}] this layout"
+foreach corner [expr {$judged ? $timing_corners : {}}] {
   set tag [dict get {slow SS typical TT fast FF} $corner]
   set files [glob -nocomplain $::env(SIGNOFF_OUT)/parasitics/$tag.spef]
   if {[llength $files] != 1} {

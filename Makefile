@@ -17,8 +17,8 @@ all: synth
 .PHONY: check-floorplan test-floorplan fourstate test-fourstate scan-shift scan-shift-group scan-shift-top \
   test-scan-shift test-merge-views
 check-floorplan:
-	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
+	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD) --def $(BUILD)/ilkn_lane_group/layout/final.def
+	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD) --def $(BUILD)/ilkn_rx/layout/final.def
 	$(MAKE) clock-report
 
 test-floorplan:
@@ -174,9 +174,12 @@ $(BENCH_DIR)/obj/Vilkn_rx_tb: $(RTL_FILES) views/fakeregfile_64x64.sv tb/sim/asa
 
 # SIGN-OFF
 # Every level is rebuilt from this checkout, the partition first because the
-# top reads its views, then the sign-off command judges each level.
-.PHONY: signoff signoff-group signoff-top
+# top reads its views, then the sign-off command judges each level and the
+# project's own checks run on the same layouts. Each own check runs even
+# when another fails, and the target fails if any did.
+.PHONY: signoff signoff-group signoff-top own-checks
 signoff: signoff-group signoff-top
+	$(MAKE) own-checks
 
 signoff-group: synth-group
 	$(MAKE) final-group views-group
@@ -185,7 +188,26 @@ signoff-group: synth-group
 signoff-top: synth-top signoff-group
 	$(MAKE) final-top
 	$(SIGNOFF) run signoff/ilkn_rx.toml -j $(THREADS) --out $(BUILD)/signoff/ilkn_rx
-	python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD)
+
+# The floorplan targets are judged on the routed layouts, whose cells
+# include the tree, hold and port buffers.
+OWN_CHECKS := "python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD) --def $(BUILD)/ilkn_lane_group/layout/final.def" \
+  "python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD) --def $(BUILD)/ilkn_rx/layout/final.def" \
+  "$(MAKE) fourstate" "$(MAKE) scan-shift" "$(MAKE) flat-timing" "$(MAKE) clock-report"
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
+	done; exit $$failed
+
+# ROUTING ACROSS THE STRIP
+# Nets and free horizontal tracks across cuts through the top's SRAMs and
+# the gaps between them, on the placed top (doc/plan.rst, "Routing across
+# the strip").
+.PHONY: cut-lines
+cut-lines: $(BUILD)/ilkn_rx/layout/3_place.odb
+	@mkdir -p $(BUILD)/cuts
+	DB=$< OUT=$(BUILD)/cuts/ilkn_rx.txt $(PNR) -exit scripts/cut_lines.tcl > $(BUILD)/cuts/ilkn_rx.log 2>&1
+	cat $(BUILD)/cuts/ilkn_rx.txt
 
 # GRAY BUSES AND CLOCK TREES
 CLOCK_REPORT_DIR := $(BUILD)/clock_report

@@ -459,52 +459,107 @@ top's 5,720 um2 of cells and macros at 52%. At 2.5:1 the core is about
 top it is the top's own cells and the SRAMs over the core less the
 partitions' footprints.
 
-Outline from the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline from the layouts
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first synthesis gave 22,890 cells and 5,908 flops a partition and 21,292
-cells and 5,886 flops at the top (partitions apart), against 28,000 and
-15,000 planned. The top holds more than planned because every deskew word,
-flag and SRAM input is a flop with an enable. The layouts then set the
-outline:
+cells and 5,886 flops at the top (partitions apart). The layouts then set
+the outline:
 
-==================  ==================  ==========================================
-level               size                reason
-==================  ==================  ==========================================
-partition           77.76 x 99.36 um    56% at floorplan, so that the tree, hold and
-                                        port buffers end at 57.3% (limit 58%);
-                                        the width lies on the M3, M5 and site grids
-top                 311.04 x 161.46 um  four partitions of 77.76 um side by side,
-                                        a north strip of 58.86 um and a band of
-                                        3.24 um under the partitions
-==================  ==================  ==========================================
+==================  ===================  =========================================
+level               size                 reason
+==================  ===================  =========================================
+partition           77.76 x 99.36 um     56% at floorplan, so that the tree, hold and
+                                         port buffers end at 57.1% (limit 58%); the
+                                         width lies on the M3, M5 and site grids
+top                 311.688 x 150.12 um  four partitions side by side, two of them
+                                         mirrored, 0.3 um apart where they do not
+                                         abut; a strip and SerDes band that hold the
+                                         top's routed cells and SRAMs at 52%
+==================  ===================  =========================================
 
-The north strip is sized at 35% of the top's own cells and SRAMs, not 52%.
-At 52%, 45% and 40% global routing overflowed (and again at 52% and 45%
-with the narrow M8 grid), because the SRAMs block M1
-to M4 over most of the strip and every lane word turns sideways above the
-partition pins towards its SRAM. The outline is therefore about 2:1 instead
-of 2.5:1, and the band between the partitions and the SRAMs is about 30 um
-wide, over the 12 um limit for plain channels. Both stand as open items.
+The strip is sized from the synthesized cells times 1.51, which is what the
+tree, hold repair and port buffers added on the earlier layout. The routed
+top holds 5,764 um2 of cells, 6.7% more, so its utilization after routing
+is 54.0% (46.7% at placement). At 52% after routing the die would be about
+47,390 um2, over the 47,000 um2 of the outline goal. The die is 46,790 um2
+and about 2.1:1. The requirements ask for about 2.5:1, which needs
+partitions of about 86 x 90 um and a strip of 42 um; at that height the
+cuts through the SRAMs are over their supply (below), so the outline stays
+open.
 
-Proposed freeze
-~~~~~~~~~~~~~~~
+Freeze
+~~~~~~
 
-We propose to freeze the RTL at 6588959, the last commit that changed rtl/.
-It makes each lane take the meta-frame length in every cycle of rx reset,
-after the bench showed that two writes with the lane clocks stopped left
-the old length. The outline that joins the limits at
-the freeze is the one the layouts set: a partition of 77.76 x 99.36 um
-(die_area_um2 7,726.2) and a die of 311.04 x 161.46 um (die_area_um2
-50,220.5). The top's strip height stays open with the routing of its strip.
+The RTL is frozen at 6588959, the last commit that changed rtl/. It makes
+each lane take the meta-frame length in every cycle of rx reset, after the
+bench showed that two writes with the lane clocks stopped left the old
+length. From the freeze, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message and here. None has
+been made since. The outline joined the limits at the freeze as goals on
+die_area_um2: at most 7,800 um2 for the partition (7,726.2 um2) and
+47,000 um2 for the top (46,790 um2).
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements plan about 28,000 cells a partition and 15,000 at the top,
+127,000 in all. Placed cells after the clock tree, hold repair and port
+buffers, taps and fill apart, are:
+
+=========  =========  ========  =================================================
+level      planned    placed    reason for the difference
+=========  =========  ========  =================================================
+partition  28,000     24,248    the lane pipeline maps to fewer, larger cells
+                                than estimated; 5,926 of them are flops
+top        15,000     43,171    every deskew word's flags, the staging words and
+                                the SRAM inputs are flops with enables (5,911
+                                flops), each SRAM input takes hold padding
+                                (2,641 delay cells) and the strip's long wires
+                                take about 19,000 repair buffers
+total      127,000    140,163   four partitions and the top
+=========  =========  ========  =================================================
+
+LANES_PER_GROUP stays at 6, the top of its range. The design is neither
+padded nor cut to meet the counts.
+
+Routing across the strip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane word leaves its partition's north edge and turns sideways to its
+SRAM pair, and the egress mux takes each slot's word from two SRAMs four
+apart. The SRAMs block M1 to M4 over their 28 um of height, so a vertical
+cut through an SRAM crosses M2 and M4 only in the band under it, and M6
+over the whole strip. ``scripts/cut_lines.tcl`` counts, on a placed
+database, the nets whose pins lie on both sides of each cut and the free
+horizontal tracks across it, less the router's adjustments. On the final
+placement:
+
+=============================  ==========  ===========  ====================
+cut                            nets        tracks       demand / supply
+=============================  ==========  ===========  ====================
+through an SRAM (12 cuts)      551-1,153   1,279-1,332  0.41-0.87
+between SRAMs (8 cuts)         967-1,303   2,340        0.41-0.56
+partitions' north edge (4)     538-632     4,151        0.13-0.15
+=============================  ==========  ===========  ====================
+
+The margin is 13% at the worst cut (SRAM 7). With the partitions upright,
+the lanes of the middle cluster (4 to 7 and 16 to 19) start at the far
+side of their partitions, and the cuts through SRAMs 3, 4 and 8 carry 1.04
+to 1.07 times their supply. u_group_1 and u_group_2 are therefore mirrored
+(runs/top-floorplan.rst).
 
 Placement
 ~~~~~~~~~
 
 - The four partitions sit side by side along the south edge, 77.76 x 99.36
   um each, u_group_0 in the west, over a band of 12 rows that holds one
-  buffer for each SerDes data and lock port. The top's other cells sit in
-  the north strip, 58.86 um high.
+  buffer for each SerDes data and lock port. u_group_1 and u_group_2 are
+  mirrored (MY), so that their lanes for the middle cluster lie next to it.
+  A mirrored copy keeps the partition's M5 pins on the top's tracks only at
+  a west edge of 0.024 mod 0.048 um, so each copy moves east by the few nm
+  its orientation needs, and copies that do not abut stand 0.3 um apart.
+  The top's other cells sit in the north strip, 47.52 um high.
 - Rows run on under the partitions, covered by a hard placement blockage,
   because the open placement checker fails on rows that stop and start
   again over the die's height.
@@ -512,20 +567,38 @@ Placement
   south part, under its own pins, and its elastic buffer and core logic in
   the north part. The elastic buffer storage, both pointers and their
   synchronizers sit together at the rx/core boundary of the column.
-- The SRAMs sit in three clusters of four over the partition boundaries, at
-  x about 78 (SRAMs 0 to 3), 156 (4 to 7) and 234 (8 to 11). Each SRAM's best
-  place is midway between its two lanes (lane L is at x about 13L + 6.5), and
-  the mean of these places for each cluster is 78, 156 and 234 um.
+- The SRAMs sit at the north edge in three clusters of four, centred on the
+  gaps between the partitions. Each SRAM's best place is midway between its
+  two lanes, and the mean of these places for each cluster lies near the
+  partition boundaries.
 - In each cluster two pairs of SRAMs face each other, one in MY and one in
   R0, so that both pin edges (M4) face the logic column between them. That
   column holds the staging registers, pointers, flags and input flops of the
-  pair. Plain channels are 12 um at most.
+  pair.
 - The aligner's decision logic sits at cluster 2, under the core_clk pin.
   The register block sits at the west end of the strip.
-- Egress slots 0 to 3 leave northwards between clusters 1 and 2, and slots 4
-  to 7 between clusters 2 and 3.
 - Partitions route on M1 to M5. The top routes on M1 to M7, over the
   partitions on M6 and M7, and keeps M8 and M9 for power.
+
+Channels and placement regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plain channel is a gap between two hard blocks (partitions, SRAMs) with
+nothing between them that holds no standard-cell rows, or rows whose logic
+is sparser than the rest of the top. Such a gap carries only routing and
+must be 12 um wide at most. A gap whose rows hold logic (taps, fill and
+decap apart) at no less than the top's logic density, its cells over the
+core less the partitions and the SRAMs, is a placement region of the top
+and has no width limit. The density of the rows is the measure, because the
+top's utilization counts the SRAMs as full. The band between the
+partitions and the SRAMs is therefore a channel unless it holds the top's
+logic at that density.
+
+``scripts/check_floorplan.py`` finds every such gap and judges it on the
+routed layout. On the final layout the top's logic density is 44.1%, all 21
+gaps between the partitions and the SRAMs and between facing SRAMs hold
+logic at that density or more, and the widest plain channel is the 0.3 um
+between two partitions. The gaps between clusters are 11.5 um.
 
 Pins
 ~~~~
@@ -541,7 +614,11 @@ partition  north   core_clk, core_reset, rx_rst_n, lane_*, csr_*, scan ports
 =========  ======  ==========================================================
 
 The SerDes pins of lane L lie under the lane's own column, on the die edge,
-each on the M3 track nearest its partition pin.
+each on the M3 track nearest its partition pin. With two partitions
+mirrored, the lanes run 0 to 5, 11 to 6, 17 to 12 and 18 to 23 from west
+to east. The partition's pins are on M5 only. The egress pins of slots 0
+to 3 spread over M7 between the centres of clusters 1 and 2, those of
+slots 4 to 7 between clusters 2 and 3, with a free track between pins.
 
 Clock plan
 ----------

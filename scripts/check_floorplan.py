@@ -488,7 +488,8 @@ def classify(design, masters):
     return cells, macros, partitions
 
 
-def check_utilization(report, level, design, masters):
+# Cells, taps and macros over the core less the partitions' footprints.
+def utilization(design, masters):
     dbu = design["dbu"]
     cells, macros, partitions = classify(design, masters)
     core = core_box(design, design["sites"])
@@ -501,13 +502,19 @@ def check_utilization(report, level, design, masters):
         clipped = (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
         blocked += area(clipped)
     used = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in cells + macros)
+    macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros)
     free = (core_area - blocked) / dbu / dbu
-    if free <= 0:
-        raise ReadError("the core less the partitions is empty")
+    if free <= macro_area:
+        raise ReadError("the core less the partitions and macros is empty")
+    return used, free, len(cells), len(macros), macro_area
+
+
+def check_utilization(report, level, design, masters):
+    used, free, cells, macros, _ = utilization(design, masters)
     percent = 100.0 * used / free
     limit = LEVELS[level]["utilization_pct"]
     report.item("utilization", percent <= limit,
-                f"{percent:.1f}% ({used:.1f} of {free:.1f} um2; {len(cells)} cells, {len(macros)} macros; "
+                f"{percent:.1f}% ({used:.1f} of {free:.1f} um2; {cells} cells, {macros} macros; "
                 f"limit {limit:.0f}%)")
 
 
@@ -702,25 +709,31 @@ def check_orientation(report, level, design, masters, settings, partition_settin
                 faults)
 
 
+# A gap between two hard blocks with nothing between them is a placement
+# region of the top when its rows hold logic (taps, fill and decap apart)
+# at no less than the top's logic density, its cells over the core less the
+# partitions and macros, and otherwise a plain channel, which must be at
+# most CHANNEL_LIMIT_UM wide. The top's utilization counts the SRAMs as
+# full, so a gap that holds none is compared with the density of the rows.
 def check_channels(report, level, design, masters, settings):
     dbu = design["dbu"]
     boxes = macro_boxes(design, masters)
     if level == PARTITION:
         report.item("channels", not boxes, f"{len(boxes)} macros (none expected in the partition)")
         return
-    sram, rows = sram_rows(design, masters, settings)
-    columns = set()
-    for row in rows:
-        for index in range(0, len(row) - 1, 2):
-            columns.add((row[index][0]["name"], row[index + 1][0]["name"]))
-    faults = []
-    widest = 0
+    used, free, _, _, macro_area = utilization(design, masters)
+    target = (used - macro_area) / (free - macro_area)
     logic = []
+    for component in classify(design, masters)[0]:
+        master = masters[component["master"]]
+        if component["origin"] is not None and "WELLTAP" not in master["class"]:
+            logic.append(footprint(component, master, dbu))
+    gaps = []
     for axis in (0, 1):
         for a, box_a in boxes:
             for b, box_b in boxes:
                 low, high = box_a[2 + axis], box_b[axis]
-                if a is b or high < low:
+                if a is b or high <= low:
                     continue
                 band = (max(box_a[1 - axis], box_b[1 - axis]), min(box_a[3 - axis], box_b[3 - axis]))
                 if band[0] >= band[1]:
@@ -733,19 +746,29 @@ def check_channels(report, level, design, masters, settings):
                             box_c[1 - axis] < band[1] and box_c[3 - axis] > band[0]:
                         between = True
                         break
-                if between:
-                    continue
-                gap = high - low
-                if axis == 0 and (a["name"], b["name"]) in columns:
-                    logic.append(gap)
-                    continue
-                widest = max(widest, gap)
-                if gap > CHANNEL_LIMIT_UM * dbu:
-                    direction = "east" if axis == 0 else "north"
-                    faults.append(f"{um(gap, dbu):.3f} um from {a['name']} {direction} to {b['name']}")
+                if not between:
+                    rect = (low, band[0], high, band[1]) if axis == 0 else (band[0], low, band[1], high)
+                    gaps.append((a, b, axis, rect))
+    faults = []
+    widest = 0
+    regions = []
+    for a, b, axis, rect in gaps:
+        held = sum(area((max(c[0], rect[0]), max(c[1], rect[1]), min(c[2], rect[2]), min(c[3], rect[3])))
+                   for c in logic if overlap(c, rect))
+        density = held / area(rect)
+        gap = rect[2 + axis] - rect[axis]
+        if density >= target:
+            regions.append((density, gap))
+            continue
+        widest = max(widest, gap)
+        if gap > CHANNEL_LIMIT_UM * dbu:
+            direction = "east" if axis == 0 else "north"
+            faults.append(f"{um(gap, dbu):.3f} um from {a['name']} {direction} to {b['name']}, "
+                          f"logic {100 * density:.1f}% against the top's {100 * target:.1f}%")
     figure = f"widest plain channel {um(widest, dbu):.3f} um (limit {CHANNEL_LIMIT_UM:.0f} um)"
-    if logic:
-        figure += f"; {len(logic)} logic columns of {um(min(logic), dbu):.3f} um"
+    if regions:
+        figure += (f"; {len(regions)} gaps hold logic at the top's density of {100 * target:.1f}% or more, "
+                   f"up to {um(max(gap for _, gap in regions), dbu):.3f} um wide")
     report.item("channels", not faults, figure, faults)
 
 

@@ -22,7 +22,7 @@ set tap_distance 25
 set lane_prefix {g_lane[%d].u_lane.}
 set register_prefix {u_registers.}
 set core_clock core_clk
-set vertical_pin_layers {M3 M5}
+set vertical_pin_layers {M5}                 ;# mirrored copies keep M5 pins on track, never M3 and M5 together
 set horizontal_pin_layers {M4}
 set min_routing_layer M2
 set max_routing_layer M5

@@ -59,9 +59,50 @@ foreach lib [$db getLibs] {
   }
 }
 set row_height [um [$site getHeight]]
-set die_width [expr {[llength $groups] * $group_width}]
+
+# PARTITION POSITIONS
+# The partitions' pins lie on their own M5 tracks, which repeat the top's
+# from their origin. An upright copy keeps them on the top's tracks at any
+# whole pitch, a mirrored one only where its west edge is twice a pin's
+# offset less its width, so each copy moves east by the little that its
+# orientation needs. Copies that do not abut keep group_spacing between
+# them, since the router reads their blockages as wide metal.
+set pin_layer [$tech findLayer M5]
+set pin_pitch [$pin_layer getPitchX]
+set group_master_db [[lindex $groups 0 1] getMaster]
+set pin_centre ""
+foreach mterm [$group_master_db getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $pin_layer && $pin_centre eq ""} {
+        set pin_centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+if {$pin_centre eq ""} {
+  error "$group_master has no pin on M5"
+}
+set group_width_dbu [$group_master_db getWidth]
+set group_x {}
+set next_x 0
+foreach entry $groups {
+  set orient [lindex $group_orients [lindex $entry 0]]
+  set wanted [expr {$orient eq "MY" ? (2 * $pin_centre - $group_width_dbu) % $pin_pitch : 0}]
+  set shift [expr {($wanted - $next_x % $pin_pitch + $pin_pitch) % $pin_pitch}]
+  if {$shift > 0 && [llength $group_x] > 0} {
+    set next_x [expr {$next_x + round($group_spacing * $dbu)}]
+    set shift [expr {($wanted - $next_x % $pin_pitch + $pin_pitch) % $pin_pitch}]
+  }
+  set next_x [expr {$next_x + $shift}]
+  lappend group_x $next_x
+  set next_x [expr {$next_x + $group_width_dbu}]
+}
+set site_dbu [$site getWidth]
+set die_width [um [expr {(($next_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]]
 set group_rows [expr {int(ceil($group_height / $row_height - 1e-6))}]
-set needed_rows [expr {int(ceil(($top_area + $sram_area) / $target_utilization / $die_width / $row_height))}]
+set needed_rows [expr {int(ceil(($routed_cell_growth * $top_area + $sram_area) / $target_utilization
+  / $die_width / $row_height)) - $serdes_band_rows}]
 set strip_rows [expr {max($strip_min_rows, $needed_rows)}]
 set die_height [expr {($serdes_band_rows + $group_rows + $strip_rows) * $row_height}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
@@ -72,18 +113,21 @@ set band_top [expr {$serdes_band_rows * $row_height}]
 set strip_bottom [expr {$band_top + $group_rows * $row_height}]
 puts [format "outline %.3f x %.3f um, partitions %.3f x %.3f um, strip %.3f um from y = %.3f" \
   $die_width $die_height $group_width $group_height [expr {$die_height - $strip_bottom}] $strip_bottom]
-puts [format "top cells %.1f um2, SRAMs %.1f um2, strip %d rows (%d needed at %.0f%%), utilization %.1f%%" \
-  $top_area $sram_area $strip_rows $needed_rows [expr {100 * $target_utilization}] \
-  [expr {100 * ($top_area + $sram_area) / $strip_area}]]
+puts [format "top cells %.1f um2 (%.1f um2 expected after routing), SRAMs %.1f um2, strip %d rows (%d needed at %.0f%%), utilization %.1f%% now, %.1f%% expected" \
+  $top_area [expr {$routed_cell_growth * $top_area}] $sram_area $strip_rows $needed_rows [expr {100 * $target_utilization}] \
+  [expr {100 * ($top_area + $sram_area) / $strip_area}] [expr {100 * ($routed_cell_growth * $top_area + $sram_area) / $strip_area}]]
 
 # The partitions sit side by side over a band of rows that holds the SerDes
 # ports' buffers, so that every SerDes port meets a buffer and a wire at the
 # top.
 foreach entry $groups {
   lassign $entry index inst
-  place_macro -macro_name [$inst getName] -location [list [expr {$index * $group_width}] $band_top] \
-    -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [um [lindex $group_x $index]] $band_top] \
+    -orientation [lindex $group_orients $index] -exact
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
 # SRAM CLUSTERS
@@ -133,7 +177,7 @@ foreach inst $srams fields $numbers {
   set number [lindex $fields $key]
   set cluster [expr {$number / 4}]
   set position [expr {$number % 4}]
-  set centre [expr {($cluster + 1) * $group_width}]
+  set centre [um [expr {([lindex $group_x $cluster] + $group_width_dbu + [lindex $group_x [expr {$cluster + 1}]]) / 2}]]
   set west [snap [expr {$centre - $cluster_width / 2}] $site_width]
   # Within a cluster: MY, column, R0 and then the same again, so that each
   # pair faces its column and the pairs meet back to back.
@@ -236,19 +280,22 @@ proc slot_ports {slot} {
   lappend ports "egress_ctrl\[$slot\]" "egress_mask\[$slot\]"
   return $ports
 }
-# The 266 pins of four slots left the router no room in the 11.5 um channel,
-# so they spread over the SRAM on either side of it, on M7 alone.
-proc gap_after {cluster} {
-  set west [expr {[lindex [dict get $::cluster_edges $cluster] 1] - $::sram_width}]
-  set east [expr {[lindex [dict get $::cluster_edges [expr {$cluster + 1}]] 0] + $::sram_width}]
-  return $west-$east
+# Slots 0 to 3 take their words from clusters 1 and 2, slots 4 to 7 from
+# clusters 2 and 3. Each group of four spreads over the M7 tracks between
+# the centres of its two clusters, so that the read words of the far
+# cluster do not all cross the near cluster's edge in one place.
+proc between_centres {cluster} {
+  set west [lindex [dict get $::cluster_edges $cluster] 0]
+  set east [lindex [dict get $::cluster_edges [expr {$cluster + 1}]] 1]
+  set width [expr {$east - $west}]
+  return [expr {$west + $width / 4}]-[expr {$east - $width / 4}]
 }
 for {set slot 0} {$slot < 8} {incr slot} {
   set ports [slot_ports $slot]
   set_io_pin_constraint -group -order -pin_names $ports
-  set_io_pin_constraint -pin_names $ports -region top:[gap_after [expr {$slot / 4}]]
+  set_io_pin_constraint -pin_names $ports -region top:[between_centres [expr {$slot / 4}]]
 }
-set_io_pin_constraint -pin_names {egress_valid egress_aligned} -region top:[gap_after 0]
+set_io_pin_constraint -pin_names {egress_valid egress_aligned} -region top:[between_centres 0]
 
 # WEST EDGE
 # The register port, resets and test ports take the strip's part of the west
@@ -262,7 +309,9 @@ foreach bterm [$block getBTerms] {
 set west_low [expr {$strip_bottom + 1.0}]
 set_io_pin_constraint -pin_names $west_edge_ports -region left:$west_low-[expr {$die_height - 1.0}]
 
-place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance 1 -min_distance_in_tracks
+# Pins on neighbouring M7 tracks left no room for the V6 cuts that reach
+# them from M6, so they keep a free track between them.
+place_pins -hor_layers $west_layers -ver_layers $north_layers -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
 source $flow_dir/$level/pdn.tcl

@@ -19,8 +19,12 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.6
+# The M8 straps are set from the north edge, so that the last one's via
+# stacks stay clear of the egress pins on M7 there.
+set die_top [expr {double([[[ord::get_db_block] getDieArea] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set m8_offset [expr {fmod($die_top - $m8_edge_clearance, $m8_pitch / 2)}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -starts_with POWER \
-  -offset [expr {$m8_pitch - $m8_width / 2}] -spacing [expr {$m8_pitch / 2 - $m8_width}]
+  -offset $m8_offset -spacing [expr {$m8_pitch / 2 - $m8_width}]
 # pdngen takes a strap's offset as its centre line.
 for {set strap 0} {$strap < $m9_group} {incr strap} {
   set centre [expr {$half_pitch + ($strap - ($m9_group - 1) / 2.0) * $m9_group_pitch}]

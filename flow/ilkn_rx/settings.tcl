@@ -37,10 +37,16 @@ proc report_top_utilization {stage} {
 # FLOORPLAN
 set site_name asap7sc7p5t
 set strip_min_rows 130              ;# an SRAM and 26 rows below it
-# The strip is sized well below the 52% limit. The SRAMs block M1 to M4 over
-# most of its height and every lane word runs sideways to its SRAM in the
-# rows under them. Global routing overflowed at 52%, 45% and 40%.
-set target_utilization 0.35
+# The strip and the SerDes band take the top's cells and SRAMs at 52% of the
+# area left by the partitions, counting the cells as they end after the
+# tree, hold repair and port buffers: the routed top of commit 81a70bf held
+# 5,401.6 um2 of cells against 3,576.5 um2 synthesized with scan flops.
+set target_utilization 0.52
+set routed_cell_growth 1.51
+# u_group_1 and u_group_2 are mirrored, so that the lanes of each that go
+# to the middle SRAM cluster sit next to it.
+set group_orients {R0 MY MY R0}
+set group_spacing 0.3                ;# um between partitions that do not abut
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set sram_halo 1.08                  ;# row keep-out on each SRAM side
@@ -77,6 +83,7 @@ set sram_m5_width 0.216
 set sram_m5_pitch 2.16
 set m8_width 0.576                  ;# the via stacks' M6 landings stay under 0.64 um tall
 set m8_pitch 5.0
+set m8_edge_clearance 1.25           ;# um from the north edge to the last M8 strap's centre
 set m9_width 1.6                    ;# M9 is at most 2 um wide
 set m9_group 5                      ;# M9 straps through each bump column
 set m9_group_pitch 4.0                ;# pdngen drops a strap that stands 1.6 um from its neighbour

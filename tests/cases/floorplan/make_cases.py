@@ -86,7 +86,7 @@ def west(name, y):
 
 
 def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intruder=False,
-               serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None):
+               serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None, column_logic=True):
     srams = sram_places(sram_shift)
     if sram_turn is not None:
         x, y, _ = srams[sram_turn]
@@ -115,6 +115,20 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
                 y = GROUP_HEIGHT + 1.08
         components.append(f"    - {cell_name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
         x += width
+    # The logic column between each facing pair holds logic at about 90%, so
+    # that it counts as a placement region.
+    for pair in range(2 if column_logic else 0):
+        left = srams[2 * pair][0] + SRAM[0] + HALO_X
+        right = srams[2 * pair + 1][0] - HALO_X
+        y = round(-(-srams[2 * pair][1] // ROW) * ROW, 3)
+        count = 0
+        while y + ROW <= DIE[1] + 1e-9:
+            x = -(-left // SITE) * SITE
+            while x + 0.324 <= right + 1e-9:  # NAND2x1 is 0.324 um wide in its LEF
+                components.append(f"    - column_{pair}_{count} {LOGIC[0]} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+                count += 1
+                x = round(x + 7 * SITE, 3)
+            y = round(y + ROW, 3)
     if intruder:
         sram_x, sram_y, _ = srams[0]
         components.append(f"    - intruder {LOGIC[0]} + PLACED ( {dbu(sram_x - 0.5)} {dbu(sram_y + 1.08)} ) N ;")
@@ -167,6 +181,7 @@ def main():
     write_case("pin_column", serdes_x=20.0)
     write_case("turned", sram_turn=1)
     write_case("channel", sram_shift=12.5)
+    write_case("empty_column", column_logic=False)
     write_case("long_chain", flops=504)
     write_case("m8_pin", egress_layer="M8")
     write_case("unreadable", garbage=True)

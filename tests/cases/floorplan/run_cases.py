@@ -12,11 +12,14 @@ ITEMS = ["utilization", "keep-outs", "pin sides", "macro orientation", "channels
 # case, settings, items that must fail
 CASES = [
     ("good", "top_settings.tcl", []),
-    ("crowded", "top_settings.tcl", ["utilization"]),
+    # Crowded, the top's utilization passes the columns' own, so they count
+    # as plain channels too.
+    ("crowded", "top_settings.tcl", ["utilization", "channels"]),
     ("halo", "top_settings.tcl", ["keep-outs"]),
     ("pin_column", "top_settings.tcl", ["pin sides"]),
     ("turned", "top_settings.tcl", ["macro orientation"]),
     ("channel", "top_settings.tcl", ["channels"]),
+    ("empty_column", "top_settings.tcl", ["channels"]),
     ("long_chain", "top_settings.tcl", ["scan chains"]),
     ("no_chains", "top_settings.tcl", ["scan chains"]),
     ("wide_layers", "top_settings_m8.tcl", ["routing layers"]),

@@ -24,7 +24,7 @@ group sign-off 5 (recorded)   f73dab6    routed, GDS      +74.1       0         
 top sign-off 1 (recorded)     f73dab6    routed, GDS      +31.9       0          +7.7        0         1,994  3,143   FAIL on one sdc item; DRC on grid open
 top final (flow report)       b6f3b84    routed, GDS      +30.0       0          +7.6        0         n/a    n/a     core_clk at SS; strip at 35%
 top grid, ir only             0cf72a1    routed, GDS      n/a         n/a        n/a         0         n/a    5,061   1.09% VSS without partition power
-top strip 52% / 45%, new grid 0cf72a1    global route     n/a         n/a        n/a         failed    n/a    n/a     overflow at the partitions' edge
+top strip 52%/45%, new grid   0cf72a1    global route     n/a         n/a        n/a         failed    n/a    n/a     overflow at the partitions' edge
 top sign-off 2                0cf72a1    routed, GDS      +28.5       0          +8.5        0         0      5,061   FAIL: levels, record; 3 tool rows
 group sign-off 6              2ca7924    routed, GDS      +74.1       0          +4.0        0         0      4,281   SIGNOFF PASS; deterministic GDS
 top IR with partition power   2ca7924    routed, GDS      n/a         n/a        n/a         0         n/a    5,061   1.786% VSS, 104.4 mW
@@ -37,6 +37,16 @@ top sign-off 4 (recorded)     6588959    routed, GDS      +35.5       0         
 top constrained, partial      595afc9    routed, GDS      +35.5       0          +8.5        0         n/a    5,402   shift scan outputs timed
 flat timing, both levels      595afc9    routed           +36.1       0          +8.8        n/a       n/a    n/a     top rebuilt on merged views
 top sign-off 5 (recorded)     81a70bf    routed, GDS      +35.5       0          +8.5        0         0      5,402   SIGNOFF PASS
+top 52% strip, upright        trial      global route     n/a         n/a        n/a         1,311     n/a    n/a     first pass; SRAM cuts 1.04-1.07
+top 52%, mirrored (a)         trial      global route     -34.8 GRT   -257       +10.3       342       n/a    5,791   detailed: 860 pins no access
+top 52%, mirrored, M5 pins    trial      detailed route   -116 GRT    -6,241     -3.7        2,592     173    n/a     router at 52-173 after 18 passes
+top reshaped partitions (b)   trial      global route     -109.6 GRT  -30,876    +3.6        6,324     n/a    n/a     2.61:1; SRAM cuts 0.99-1.10
+top turned SRAM row (d)       trial      detailed route   -36.5 GRT   -92.5      +9.0        752       5,832  5,641   router: M4 pads at SRAM pins
+top SRAMs lowered (d)         trial      global route     n/a         n/a        n/a         failed    n/a    n/a     GRT-0232 after repair
+top egress pins spread        trial      detailed route   -32.3 GRT   -119.8     +10.6       106       19     n/a     router: V6 at pins, partition gap
+group hold at cause           cc0ea6d    routed, GDS      +48.2       0          +8.4        0         0      n/a     265 hold cells (was 755)
+top final floorplan, flow     8b2b8d7    routed, GDS      +22.6       0          +9.3        514       0      5,764   46,790 um2; 54.0% after routing
+flat timing, both levels      8b2b8d7    routed           +22.9       0          +5.5        n/a       n/a    n/a     FF shift hold in partitions
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -1,5 +1,5 @@
 Top floorplan at 52%: supply, demand and four attempts
-=====================================================
+======================================================
 
 The top's strip was sized at 35% of its synthesized cells, because every
 earlier attempt at a smaller strip overflowed global routing at the

@@ -85,6 +85,53 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
+# BLOCK PLACEMENT
+# The DEF reader places a mirrored block at its DEF point without the
+# block's width, since the abstract takes its size from the block's GDS,
+# which is read later. Every block instance is therefore set so that its
+# outline is the DEF footprint of one component, and the merge stops if
+# one matches none.
+with open(def_file) as stream:
+    def_text = stream.read()
+scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+block_names = set()
+for gds in block_files:
+    names = pya.Layout()
+    names.read(gds)
+    block_names.add(names.top_cell().name)
+components = {}
+for name, master, x, y, orient in re.findall(
+        r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", def_text):
+    if master in block_names:
+        components.setdefault(master, []).append((name, int(x) / scale, int(y) / scale, orient))
+for master, entries in components.items():
+    instances = [inst for inst in top.each_inst() if inst.cell.name == master]
+    if len(instances) != len(entries):
+        print("%d placements of %s in the DEF, %d in the layout" % (len(entries), master, len(instances)))
+        sys.exit(1)
+    size = layout.cell(master).dbbox()
+    left = {}
+    for inst in instances:
+        box = inst.dbbox()
+        mirrored = inst.dcplx_trans.is_mirror()
+        match = None
+        for name, x, y, orient in entries:
+            if orient not in ("FN", "FS") if mirrored else orient not in ("N", "S"):
+                continue
+            if abs(box.left - x) < 1e-3 and abs(box.bottom - y) < 1e-3:
+                match = (name, 0.0)
+            elif mirrored and abs(inst.dcplx_trans.disp.x - x) < 1e-3 and abs(box.bottom - y) < 1e-3:
+                match = (name, x - box.left)
+            if match:
+                break
+        if match is None or match[0] in left:
+            print("block %s at %s matches no DEF component" % (master, box))
+            sys.exit(1)
+        left[match[0]] = True
+        if match[1] != 0.0:
+            inst.transform(pya.DTrans(pya.DVector(match[1], 0.0)))
+            print("%s moved by %.3f um to its DEF footprint" % (match[0], match[1]))
+
 # No time stamps, so that a rebuild gives the same file and the levels'
 # sign-off runs still match it.
 options = pya.SaveLayoutOptions()

@@ -16,11 +16,12 @@ block_files = globals()["blocks"].split()
 empty_pattern = re.compile(globals()["empty"])
 
 # The technology's LEF paths count from the DEF's folder, so the LEF files
-# are named in full here. Vias would be lost otherwise.
+# are named in full here, by absolute path. Vias and blocks would be lost
+# otherwise.
 technology = pya.Technology()
 technology.load(globals()["lyt"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -86,11 +87,10 @@ for cell in list(layout.top_cells()):
         layout.delete_cell_rec(cell.cell_index())
 
 # BLOCK PLACEMENT
-# The DEF reader places a mirrored block at its DEF point without the
-# block's width, since the abstract takes its size from the block's GDS,
-# which is read later. Every block instance is therefore set so that its
-# outline is the DEF footprint of one component, and the merge stops if
-# one matches none.
+# A block whose LEF the reader misses becomes an empty macro, and a
+# mirrored copy of it then lands at its DEF point without its width. Every
+# block instance must have the DEF footprint of one component, or the
+# merge stops.
 with open(def_file) as stream:
     def_text = stream.read()
 scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
@@ -99,38 +99,23 @@ for gds in block_files:
     names = pya.Layout()
     names.read(gds)
     block_names.add(names.top_cell().name)
-components = {}
-for name, master, x, y, orient in re.findall(
-        r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", def_text):
+footprints = []
+for name, master, x, y in re.findall(
+        r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text):
     if master in block_names:
-        components.setdefault(master, []).append((name, int(x) / scale, int(y) / scale, orient))
-for master, entries in components.items():
-    instances = [inst for inst in top.each_inst() if inst.cell.name == master]
-    if len(instances) != len(entries):
-        print("%d placements of %s in the DEF, %d in the layout" % (len(entries), master, len(instances)))
+        size = layout.cell(master).dbbox()
+        footprints.append((master, int(x) / scale, int(y) / scale, size.width(), size.height()))
+placed_blocks = [inst for inst in top.each_inst() if inst.cell.name in block_names]
+if len(placed_blocks) != len(footprints):
+    print("%d blocks in the DEF, %d in the layout" % (len(footprints), len(placed_blocks)))
+    sys.exit(1)
+for inst in placed_blocks:
+    box = inst.dbbox()
+    if not any(master == inst.cell.name and abs(box.left - x) < 1e-3 and abs(box.bottom - y) < 1e-3
+               and abs(box.width() - width) < 1e-3 and abs(box.height() - height) < 1e-3
+               for master, x, y, width, height in footprints):
+        print("block %s at %s has no DEF footprint" % (inst.cell.name, box))
         sys.exit(1)
-    size = layout.cell(master).dbbox()
-    left = {}
-    for inst in instances:
-        box = inst.dbbox()
-        mirrored = inst.dcplx_trans.is_mirror()
-        match = None
-        for name, x, y, orient in entries:
-            if orient not in ("FN", "FS") if mirrored else orient not in ("N", "S"):
-                continue
-            if abs(box.left - x) < 1e-3 and abs(box.bottom - y) < 1e-3:
-                match = (name, 0.0)
-            elif mirrored and abs(inst.dcplx_trans.disp.x - x) < 1e-3 and abs(box.bottom - y) < 1e-3:
-                match = (name, x - box.left)
-            if match:
-                break
-        if match is None or match[0] in left:
-            print("block %s at %s matches no DEF component" % (master, box))
-            sys.exit(1)
-        left[match[0]] = True
-        if match[1] != 0.0:
-            inst.transform(pya.DTrans(pya.DVector(match[1], 0.0)))
-            print("%s moved by %.3f um to its DEF footprint" % (match[0], match[1]))
 
 # No time stamps, so that a rebuild gives the same file and the levels'
 # sign-off runs still match it.

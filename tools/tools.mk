@@ -105,3 +105,38 @@ equiv-group: $(GROUP_SYNTH)/synth.v
 	sed "s|@LIBERTY_FILES@|$(patsubst %,'%'$(comma),$(LOGIC_LIBS))|; s|,\]|]|" \
 	    tools/eqcheck/ilkn_lane_group.yaml > $(GROUP_EQUIV)/job.yaml
 	cd $$(realpath $(GROUP_EQUIV)) && $(EQUIV) --config job.yaml
+
+# BENCH FROM A RANDOM START
+# The reset runs of the bench with every flop of the block drawn at random,
+# which the sign-off runs, started from zero, never cover. The block's own
+# assertions are dropped here, because they arm on an initial value that the
+# random start overrides. A run passes on exit status 0 with a BENCH PASS
+# line and no BENCH FAIL line.
+RANDOM_START_DIR := $(BUILD)/bench/random_start
+RANDOM_START_RUNS ?= resets reset_sweep
+RANDOM_START_SEEDS ?= 1 2 3 4
+RANDOM_START_FILES = tb/sim/asap7_cells.sv views/fakeregfile_64x64.sv $(TOP_FILES) $(shell cat tb/bench.f)
+RANDOM_START_SIM = $(SIM) --top ilkn_rx_tb --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
+    --cache $(RANDOM_START_DIR)/cache --two-state-module ilkn_rx --two-state-no-assert
+
+.PHONY: bench-random-start
+bench-random-start:
+	@mkdir -p $(RANDOM_START_DIR)
+	@failed=0; \
+	for run in $(RANDOM_START_RUNS); do \
+	  for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START_DIR)/$$run.$$seed.log; \
+	    $(RANDOM_START_SIM) --two-state=random:$$seed $(RANDOM_START_FILES) +test=$$run +random_start \
+	      $(BENCH_ARGS) > $$log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	      result=PASS; \
+	    else \
+	      result=FAIL; \
+	      failed=1; \
+	    fi; \
+	    printf "%-12s seed %-3s %s  exit %d  %s\n" $$run $$seed $$result $$status "$${verdict:-no verdict in $$log}"; \
+	  done; \
+	done; \
+	exit $$failed

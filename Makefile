@@ -148,7 +148,8 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
-	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views
+	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views \
+	  bench-random-start
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the
@@ -171,6 +172,8 @@ $(BENCH_DIR)/obj/Vilkn_rx_tb: $(RTL_FILES) views/fakeregfile_64x64.sv tb/sim/asa
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
 	  -j $(THREADS) --top-module ilkn_rx_tb -Mdir $(@D) \
 	  tb/sim/asap7_cells.sv views/fakeregfile_64x64.sv $(RTL_FILES) $(shell cat tb/bench.f) > $(BENCH_DIR)/build.log 2>&1
+
+include tb/long.mk
 
 # SIGN-OFF
 # Every level is rebuilt from this checkout, the partition first because the

@@ -162,9 +162,10 @@ has run is listed under "Status" below the table.
 Status
 ------
 
-- Testbench runs cover R1 at MF_LENGTH 128 (the 8,192 case takes about
-  180 s and is not among the runs; the review run passes at 4,096), R2, R5,
-  R6, R7, R12, S1, S2 and S4, and all pass.
+- Testbench runs cover R1 at MF_LENGTH 128, R2, R5, R6, R7, R12, S1, S2
+  and S4, and all pass. R1 at 8,192 words takes about 140 s, so it runs
+  outside the sign-off runs under make bench-long, and passes
+  (runs/bench-long.rst).
 - The protocol models cover R1, R12 and S4 and pass.
 - R3 and R11: routed hold of the partition passes at SS, TT and FF in both
   modes at sign-off; the top's routed hold passes in its slack run.

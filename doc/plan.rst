@@ -886,3 +886,143 @@ disparity rule, payload pattern) defined in its README. The model does not
 time the elastic buffer, the SRAM phases or the FIFO depth budget. Those are
 covered by the cycle-level pipeline model and the testbench runs named in
 the Design review note.
+
+Testbench plan
+~~~~~~~~~~~~~~
+
+The top-level testbench (``tb/ilkn_rx_tb.sv``) drives and checks the block
+at its ports only. Twenty-four lane transmitters run from one link clock
+offset and send the framing of "Lane framing", with payload words that carry
+their lane, meta-frame and index, so that the egress scoreboard checks every
+word of every row. A register driver follows the four-phase handshake, and
+monitors check the handshake, serdes_relock pulses, lock timing and the
+outputs in test mode. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The sign-off runs are the twelve listed in ``design.json``, each under 40 s
+in Verilator from a zero start state. Runs that take minutes, or that need
+another start state, have their own targets:
+
+==============================  ===========================================================
+target                          runs
+==============================  ===========================================================
+``make bench``                  the twelve sign-off runs
+``make bench-long``             review at MF_LENGTH 8192 and saturation (runs/bench-long.rst)
+``make bench-random-start``     resets and reset_sweep with every flop of the block drawn at
+                                random, seeds 1 to 4, in the simulator of tools/README.rst
+==============================  ===========================================================
+
+Both extra targets fail on a run that exits non-zero, prints ``BENCH FAIL``
+or prints no verdict.
+
+Resets
+^^^^^^
+
+The cases come from the Interface note ("Resets") and the Design review
+(R2, R5). Minimum lengths are 20 ns for rx_rst_n, 14 ns for core_rst_n and
+80 ns for reg_rst_n. "First cycle" means that cfg_req rises at the same
+instant as the reset pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - case
+     - run
+     - checks
+   * - reg_rst_n alone, in traffic
+     - resets
+     - egress stays aligned; a read of SCRATCH in the first cycle after the
+       reset returns the value written before it
+   * - rx_rst_n alone, 20 ns, in traffic
+     - resets
+     - serdes_lock low at the end of the reset; egress realigns with every
+       word checked; no serdes_relock pulse and LOCK_LOSSES stays 0; a read
+       of SCRATCH in the first cycle after the reset
+   * - core_rst_n alone, 14 ns, in traffic
+     - resets
+     - egress outputs 0 at the end of the reset; a read of MF_LENGTH in the
+       first cycle after it returns 2048; the writes of MF_LENGTH that follow
+       reach the lanes before their next sync word, so serdes_lock never
+       falls; SCRATCH and ALIGN_ERRORS read 0
+   * - all three together at their minimum lengths, in traffic
+     - resets
+     - bring-up and alignment; SCRATCH and ALIGN_COUNT at reset values; no
+       serdes_relock pulse
+   * - all three together at their minimum lengths, at power-up
+     - reset_sweep
+     - a read of ID in the first cycle after reg_rst_n, then MF_LENGTH,
+       ALIGN_COUNT and SCRATCH at reset values
+   * - random start state
+     - bench-random-start
+     - every check of resets and reset_sweep; egress_data and cfg_rdata
+       before the first clock edge show that the start is random and known
+   * - reg_rst_n in each reg_clk cycle of a write
+     - reset_sweep
+     - SCRATCH holds the old or the new value; an acknowledged write is never
+       lost, and once a reset lets the write through, every later one does
+   * - reg_rst_n in each reg_clk cycle of a read
+     - reset_sweep
+     - cfg_ack and cfg_rdata low during the reset; a read in the first cycle
+       after it is served
+   * - core_rst_n in each core_clk cycle of a write
+     - reset_sweep
+     - the write is acknowledged, and SCRATCH holds the written value or 0
+   * - core_rst_n in each core_clk cycle of a read
+     - reset_sweep
+     - the read of ID is acknowledged with the ID value
+   * - end of rx_rst_n in each rx_clk cycle of an MF_LENGTH write
+     - reset_sweep
+     - group 0's lanes lock at the written length wherever the reset ends
+   * - rx_rst_n in each of eight consecutive rx_clk cycles of lane 0, each
+       from steady traffic at the same place in the meta-frame
+     - reset_sweep
+     - egress realigns after every pulse with every word checked; no
+       serdes_relock pulse; LOCK_LOSSES stays 0
+   * - core_rst_n in six steps of 1 1/3 core_clk cycles against lane 0's
+       blocks, each from steady traffic
+     - reset_sweep
+     - egress realigns with every word checked; ALIGN_COUNT follows
+
+The register crossing is swept in both directions and against both of its
+resets. Lane words are swept against rx_rst_n and core_rst_n, and the
+meta-frame length against the end of rx_rst_n. The event toggles and the
+status synchronizers are not swept cycle by cycle. The errors run checks
+that odd event counts survive an rx reset and a disable of every lane.
+
+The random start finds faults that a zero start hides. A copy of the RTL
+whose SCRATCH has no reset passes reset_sweep from zero and fails it from
+every random seed, and the partition's mutant 8 (runs/bench-mutant-survivors.rst)
+fails resets from seed 3. The block's own assertions are left out of these
+runs, because they arm on an initial value that a random start overrides.
+
+Counters against events
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The Interface note ("Where requests meet") states that a read in the cycle
+of an event returns the value before it, and that a clear in that cycle
+leaves the counter at 1. We check both on every counter kind in test mode,
+where one clock drives the lanes, the core and the register port, so that
+an access lands in the same cycle against an event from one trial to the
+next. Each trial clears the counter, plans one event and raises one access
+at a chosen offset from it. Reads at rising offsets find the first one that
+returns 0, which is the event's own cycle. Clears one cycle after the event,
+in its cycle and one cycle before it must then read 0, 1 and 1.
+
+=============  ===========  ====================================================
+counter        run          event
+=============  ===========  ====================================================
+BLOCK_ERRORS   test_mode    bad header on a data block, lanes 0, 7, 14 and 21
+SYNC_ERRORS    registers    one bad sync word, lane 2
+SCRAM_ERRORS   registers    one scrambler state jump, lane 9
+CRC_ERRORS     registers    one wrong diagnostic CRC, lane 16
+LOCK_LOSSES    registers    the fourth bad sync word in a row, lane 23
+ALIGN_ERRORS   registers    one extra payload word on lane 20 in one meta-frame
+ALIGN_COUNT    registers    the realignment after that error
+=============  ===========  ====================================================
+
+In test mode a lane delivers a block in 32 of 67 cycles while a row takes
+three, so the registers run sends a skip word at every odd position to keep
+the lanes aligned. The place of the two alignment events is measured once
+at egress_aligned and repeats in every meta-frame. Saturation at 0xFFFF is
+run on BLOCK_ERRORS of group 0 only, in ``make bench-long``, because the
+count takes about 850 us of line time.

@@ -1,77 +1,281 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``ilkn_rx`` as one of the two
-receive ports of the interface chip. Ports and registers are in the
-interface note, and the plan gives the floorplan and clocking.
+``ilkn_rx`` is the receive side of a 24-lane Interlaken port, placed as a
+hard block in the interface chip. It takes 24 SerDes lanes of 32 bits on its
+south edge and sends the aligned stream north on a 512-bit egress bus in
+core_clk. Inside it, four hardened partitions ``ilkn_lane_group``
+(u_group_0 to u_group_3, west to east, six lanes each) sit along the south
+edge, and the top's deskew SRAMs and logic fill the strip above them. These
+notes give what the chip team needs to place, time and power the block
+without its RTL. Port meanings and registers are in the Interface note.
 
-Hand-off views
---------------
+Every layout figure below (outline, pin positions, clock trees, IR drop,
+slack) is from the layouts of the partition's sign-off run 8 (8b2b8d7,
+"group 8") and the top's sign-off run 6 (9bb08cf, "top 6"), and the
+clock report and flat timing on them. runs/runs.rst lists both runs.
 
-``make signoff`` builds every view from a clean checkout. The files are:
+Outline and pins
+----------------
 
-===========================================  ==========================================
-file                                         content
-===========================================  ==========================================
-build/ilkn_rx/layout/final.gds               top GDS with the four partitions merged
-build/ilkn_rx/layout/final.v                 top netlist (partitions as instances)
-build/ilkn_lane_group/layout/final.v         partition netlist
-build/ilkn_lane_group/views/*.lef            partition abstract
-build/ilkn_lane_group/views/*_{SS,TT,FF}.lib partition timing models, one corner each (below)
-constraints/ilkn_rx.{func,shift}.sdc         top constraints by mode
-build/signoff/*/parasitics/*.spef            extracted parasitics, per corner
-===========================================  ==========================================
+In top 6 the die is 311.688 x 150.12 um and each partition 77.76 x 99.36
+um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3 (x =
+233.904 um) are placed upright (N), u_group_1 (x = 78.072 um) and u_group_2
+(x = 155.832 um) mirrored (FN), so that their lanes for the middle SRAM
+cluster lie next to it. A mirrored partition keeps its pin edges, but the
+order of its six lane columns reverses: from west to east the lanes run 0
+to 5, 11 to 6, 17 to 12 and 18 to 23.
 
-Each partition timing model is the functional-mode model of its corner,
-with the arcs of the twelve scan outputs taken from a shift-mode model of the
-same corner (scripts/merge_scan_views.py). The scan outputs are 0 in
-functional mode, so the chip's functional constraints should hold them at 0,
-as constraints/ilkn_rx.func.sdc does; the functional and shift-mode models
-alone lie beside it in views/func/ and views/shift/.
+================  ==================================================  =====  ======  ==============================
+interface         ports                                               edge   layers  position in top 6
+================  ==================================================  =====  ======  ==============================
+SerDes lane L     rx_clk[L], serdes_data[32L+31:32L],                 south  M3      under lane L's own column,
+                  serdes_lock[L], serdes_relock[L]                                    x 2.6 to 308.4 um over all lanes
+core clock        core_clk                                            north  M7      x 155.9 um, the centre
+egress            egress_valid, egress_aligned, egress_data[511:0],   north  M7      x 111.1 to 195.3 um, slots 0-3
+                  egress_ctrl[7:0], egress_mask[7:0]                                  west of the centre, 4-7 east
+register port     reg_clk, reg_rst_n, cfg_req, cfg_write,             west   M4, M6  y 109.9 to 115.9 um
+                  cfg_addr[11:0], cfg_wdata[31:0], cfg_ack,
+                  cfg_rdata[31:0]
+resets            core_rst_n, rx_rst_n                                west   M6      y 116.0 and 103.6 um
+test              test_mode, scan_en, scan_clk, scan_in[59:0],        west   M4, M6  y 103.6 to 149.1 um
+                  scan_out[59:0]
+supply            VDD, VSS                                            face   M9      bump straps ("Supply and IR drop")
+================  ==================================================  =====  ======  ==============================
 
-The SRAMs are fakeregfile_64x64 of the ASAP7 platform. Their view has a
-typical corner only, so every figure that rests on it is an estimate, and
-their GDS is empty.
+Each SerDes port sits on the M3 track nearest its partition pin. Each data,
+lock and relock port meets one buffer in a band of 12 rows (3.24 um) between the
+die edge and the partitions, and each rx_clk port a short wire to its
+partition pin. Signals route on M1 to M7 and the supply mesh takes M8 and
+M9, so no layer is left for chip signals over the block.
 
-Placement
----------
+The partition has its SerDes pins and rx_clk on the south edge and every
+other signal pin (core_clk, core_reset, rx_rst_n, lane_*, csr_*, scan ports)
+on the north edge, on M5 only. It routes on M1 to M5 and takes VDD and VSS
+on its M5 straps.
 
-- The SerDes pins are on the south edge of the block, on M3, lane L under
-  its own column. Each data and lock pin meets one buffer in a band of 12
-  rows (3.24 um) between the die edge and the partitions, and each rx_clk
-  pin a wire of the same length to its partition.
-- The egress bus leaves on the north edge on M7, in two groups between the
-  SRAM clusters, and core_clk enters at the centre of the north edge.
-- The register port, the resets and the scan ports are on the west edge.
-- Signals route up to M7. M8 and M9 carry the supply mesh, which expects
-  VDD and VSS bumps each on a 40 um grid, offset by half a pitch, with the
-  first VDD bump 20 um from the die's south-west corner in x and y. The
-  bump pads are not in the block's GDS; each lands on the five M9 straps of
-  its net under it.
+Clocks
+------
 
-Clocks and resets
------------------
+All four clocks are asynchronous to each other. The 24 rx_clk come from one
+transmitter clock, so they share one rate over time and differ in phase.
+Tree figures are at SS, from the clock report on the top 6 layouts
+(runs/handoff-clock-report.txt).
 
-- core_clk reaches the partitions' pins and the top's registers through a
-  balanced trunk, about 350 ps from the pin at SS. rx_clk[L] trees are local
-  to each lane and start at the pin.
-- serdes_data is captured 805 ps max and 120 ps min after rx_clk at the
-  pin, and serdes_lock and serdes_relock leave 805 ps before the next edge.
-- The three resets are asynchronous and active low, with the minimum lengths
-  of the interface note.
+=============  ==========  ================  ===================  =========================================
+clock          port        period            source               tree
+=============  ==========  ================  ===================  =========================================
+rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.0 to 7.1 ps from die pin to partition
+                           (805.664 MHz,     each on its own      pin, then at most 188.0 ps insertion and
+                           +/-100 ppm)                            49.1 ps skew inside
+core_clk       core_clk    833.3 ps          chip PLL             191.1 to 202.8 ps to the partition pins,
+                           (1.2 GHz)                              385.0 ps insertion and 35.1 ps skew over
+                                                                  the flops of both levels
+reg_clk        reg_clk     5 ns              management           98.6 to 100.1 ps
+                                             subsystem
+scan_clk       scan_clk    10 ns             tester, shift mode   replaces every clock through the core_clk
+                                             only                 mux and trunk
+=============  ==========  ================  ===================  =========================================
 
-Bit order
----------
+The core_clk figures include the partition's own insertion of 175.6 to
+182.2 ps, which its timing models carry inside their arcs.
 
-The SerDes owner must confirm which bit of a lane's word is received first.
-CONTROL.BIT_ORDER in each partition selects bit 31 first (reset value) or bit
-0 first, so either can be served without a change of the layout.
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released
+synchronously in their own domain. Each may be applied alone and they may
+overlap in any order. The minimum length counts cycles of a running clock,
+so a SerDes that stops its recovered clock during reset must keep rx_rst_n
+low for the full length after the clock restarts. In test mode every reset
+synchronizer output is held inactive.
+
+==========  ========  ==================================================================  ===========
+reset       domain    effect when applied alone (Interface, "Resets")                     minimum low
+==========  ========  ==================================================================  ===========
+rx_rst_n    rx_clk    every lane's rx side restarts and serdes_lock falls. The core       20 ns
+                      side sees the lanes empty, and registers and counters hold.
+core_rst_n  core_clk  registers and counters return to reset, the deskew FIFOs flush      14 ns
+                      and the egress stops. The rx sides keep their lock.
+reg_rst_n   reg_clk   the register port's reg_clk side clears and cfg_ack falls           80 ns
+==========  ========  ==================================================================  ===========
+
+SerDes bit order
+----------------
+
+The SerDes owner must confirm which bit of a lane's 32-bit word is received
+first. With CONTROL.BIT_ORDER at its reset value 0, bit 31 is the first bit
+in time, and with 1 it is bit 0. The register is per partition, so it sets
+the order of six lanes at once, and a change while traffic runs costs those
+lanes their block lock. A SerDes that delivers the other order with the
+register at 0 never gains block lock.
+
+Port budgets
+------------
+
+The budgets below are those of signoff/ilkn_rx.limits.toml and the top's SDC
+files. The SerDes budgets count from rx_clk at the die pin, because the
+SerDes launches and samples on its own divider. The egress, register port
+and scan budgets count from the mean clock arrival at the block's port
+registers. Inputs are driven by a BUFx4_ASAP7_75t_R and every output sees
+5 fF. Setup uncertainty is 25 ps on core_clk, 37.3 ps on rx_clk, 150 ps on
+reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 6
+passes every slack, constraint and SDC check with these budgets.
+
+==========================  ==================================================
+ports                       budget the block assumes
+==========================  ==================================================
+serdes_data                 valid from 120 ps to 805 ps after rx_clk[L]
+serdes_lock, serdes_relock  sampled 805 ps before the next rx_clk[L] edge,
+                            held 0 ps
+egress_*                    sampled 375 ps before the next core_clk edge,
+                            held 0 ps
+cfg_* in and out            2.5 ns of the reg_clk cycle outside
+scan_in, scan_out           50 ps outside in functional mode (held by the
+                            tester), 3.0 ns of the 10 ns scan_clk in shift
+core_rst_n, reg_rst_n       at most 600 ps to their reset synchronizers
+rx_rst_n                    at most 350 ps to the partition pins, and 250 ps
+                            inside the partition
+==========================  ==================================================
+
+Top 6 meets every budget: its worst slack over all paths, ports included,
+is +24.4 ps setup at SS and +8.8 ps hold at FF in functional mode, and
++593.9 ps setup and +9.0 ps hold in shift mode.
+
+The SDC files set the reference of the mean-arrival budgets with
+``at_mean_arrival``, a procedure of the sign-off tool's SDC helper that
+they source. It names the port register whose clock arrival lies nearest
+the mean. A chip-level timer without that helper must replace the
+procedure by a reference of its own before it reads the files.
+
+Inside the top, each partition keeps the SerDes budgets above at its own
+pins and gives 300 ps of each core_clk cycle outside its other functional
+pins (the top's flop and up to 100 um of wire), and 4.5 ns outside in shift
+mode. Group 7 met them with +51.5 ps setup at SS and +9.5 ps hold at FF.
+
+Supply and IR drop
+------------------
+
+The block has one supply, VDD and VSS, with no power switches. The top's
+mesh runs on M8 and M9 and reaches the SRAMs through M5 and the partitions'
+M5 straps through M6 and M7 via stacks. The supply enters only from the
+chip's bumps, which the static IR figures assume as follows:
+
+- VDD and VSS bumps each on a 40 um grid, offset by half a pitch, with the
+  first VDD bump 20 um from the die's south-west corner in x and y. On the
+  top 6 outline that gives 32 VDD and 21 VSS bumps.
+- Each bump's 16 um pad is the chip's and is not in the block's GDS. It
+  lands on the five 1.6 um M9 straps of its net under it, at a 4 um pitch.
+  The sign-off feeds each strap at three points under the pad
+  (scripts/bump_sources.py writes them for the outline).
+
+The 2.5% static limit per rail is split between the levels, since their
+drops add.
+
+=========  =====  ================  =====
+level      limit  static IR drop    run
+=========  =====  ================  =====
+partition  0.5%   0.329%            group 8
+top        2.0%   1.631%            top 6, estimate
+sum        2.5%   1.96%
+=========  =====  ================  =====
+
+The top's figure includes the partitions' power. Top 6 gives 106.5 mW for
+the workload at TT, of which 4 x 11.7 mW are in the partitions.
+
+Partition timing models
+-----------------------
+
+Each Liberty model (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
+0.77 V and 0 C) is written by the router from the routed partition and its
+own extraction, in a session that holds that corner alone, with the
+functional constraints less their driving cells. The arcs of the twelve
+scan outputs are then taken from a shift-mode model of the same corner
+(scripts/merge_scan_views.py), since the functional model holds them at 0.
+The models leave out:
+
+- the shift-mode arcs of every pin other than scan_out. In shift mode
+  scan_in, scan_en and the functional pins keep their functional arcs,
+  so the partitions' shift paths are checked by flat timing of both
+  netlists. make flat-timing gave +22.9 ps setup at SS and +9.0 ps hold
+  at FF at the top, and +5.5 ps hold inside the partitions (FF, shift
+  mode), on the layouts of top 6.
+- power. The models carry no internal or leakage power.
+
+The chip's functional constraints must hold u_group_*/scan_out at 0, as
+constraints/ilkn_rx.func.sdc does, because the merged arcs would otherwise
+time them in functional mode.
+
+Estimates from the SRAM view
+----------------------------
+
+The twelve SRAMs are the platform's fakeregfile_64x64. Its view has a
+typical corner only (0.7 V, 25 C), which every corner uses with a 10%
+derate instead of the cells' 5%. These figures rest on it and are
+estimates:
+
+- the slack of every path into and out of the SRAMs at SS and FF, the
+  read path to the egress in particular,
+- the SRAM clock pins' insertion in the clock report (353.0 to 364.6 ps at
+  SS),
+- the top's power (105.4 mW at TT) and its IR drop (1.598%).
+
+The SRAM has no layout, so it stays an empty cell in the top's GDS, and
+the chip must merge its own SRAM layout there.
 
 Test
 ----
 
-Full scan, 60 chains of at most 500 flops: chains 0 to 11 in the top, chain
-12 + 12g + c is chain c of partition g. In test mode scan_clk drives every
-clock. SDFH flops have only an inverted output, so data inverts along a
-chain; the chain lists the flow writes (build/*/layout/scan_chains.txt) give
-the inversion of each flop.
+Full scan, 60 chains of at most 500 flops. Chains 0 to 11 are the top's,
+and chain 12 + 12g + c is chain c of u_group_g. In test mode scan_clk drives
+every clock. SDFH flops have only an inverted output, so data inverts along
+a chain, and each level's scan_chains.txt gives the order and inversion of
+every flop.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the views into build/handoff/ after ``make
+signoff`` has judged both levels, and writes manifest.json and SHA256SUMS
+there. It stops when a level's sign-off report is missing, when a listed
+file is missing, empty or not of its kind, and when a layout, view or
+source differs from the checksums that the report recorded.
+
+=======================================  ================================================================
+file                                     content
+=======================================  ================================================================
+ilkn_rx/ilkn_rx.gds                      top GDS, partitions and cells merged, SRAMs as empty cells
+ilkn_rx/ilkn_rx.v                        top netlist, partitions and SRAMs as instances
+ilkn_rx/ilkn_rx.pg.v                     the same with VDD and VSS, fill, decap and tap cells included
+ilkn_rx/ilkn_rx_{SS,TT,FF}.spef          top parasitics from the sign-off run, partitions as macros
+ilkn_rx/ilkn_rx.{func,shift}.sdc         top constraints by mode
+ilkn_rx/scan_chains.txt                  top scan chains, order and inversion
+ilkn_lane_group/ilkn_lane_group.lef      partition abstract
+ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 6
+ilkn_lane_group/ilkn_lane_group.gds      partition GDS
+ilkn_lane_group/ilkn_lane_group.v        partition netlist
+ilkn_lane_group/ilkn_lane_group.pg.v     the same with VDD and VSS, fill, decap and tap cells included
+ilkn_lane_group/ilkn_lane_group_*.spef   partition parasitics from the sign-off run
+ilkn_lane_group/ilkn_lane_group.*.sdc    partition constraints by mode
+ilkn_lane_group/scan_chains.txt          partition scan chains, order and inversion
+reports/clock_report_{SS,FF}.rpt         Gray-bus and clock-tree report on the same layouts
+manifest.json, SHA256SUMS                commit, tree state, sign-off verdicts, sha256 of every file
+=======================================  ================================================================
+
+The SPEF files are the ones that each level's sign-off run extracted from
+its final DEF and timed. The platform has one RC model, so the three corner
+files of a level are the same extraction (their checksums are equal), and
+the corners differ only in the cell libraries. The top's SPEF holds the
+top's nets alone. Flat timing of the chip takes each partition's SPEF under
+its instance. The flow's own extraction (layout/final.spef) is a separate
+one of the same layout. It feeds make flat-timing and the clock report and
+is not handed off.
+
+Open items
+----------
+
+signoff/pending lists the requirements' targets that the block does not yet
+meet, each with its figure, and is the reference. At top 6 it holds the
+top's aspect ratio (about 2.1:1 against 2.5:1) and its utilization after
+routing (54.0% against 52%). The SerDes bit order above also waits on the
+SerDes owner.

@@ -47,6 +47,10 @@ top egress pins spread        trial      detailed route   -32.3 GRT   -119.8    
 group hold at cause           cc0ea6d    routed, GDS      +48.2       0          +8.4        0         0      n/a     265 hold cells (was 755)
 top final floorplan, flow     8b2b8d7    routed, GDS      +22.6       0          +9.3        514       0      5,764   46,790 um2; 54.0% after routing
 flat timing, both levels      8b2b8d7    routed           +22.9       0          +5.5        n/a       n/a    n/a     FF shift hold in partitions
+group sign-off 8, first       8b2b8d7    routed, GDS      +93.8       0          +6.7        0         0      4,269   FAIL: record only (figures moved)
+group sign-off 8 (recorded)   8b2b8d7    routed, GDS      +93.8       0          +6.7        0         0      4,269   SIGNOFF PASS; lock compared
+top sign-off 6, first         8b2b8d7    routed, GDS      +24.4       0          +8.8        0         fail   5,679   LVS, DRC: mirrored blocks misplaced in GDS
+top sign-off 6 (recorded)     9bb08cf    routed, GDS      +24.4       0          +8.8        0         0      5,679   SIGNOFF PASS; die 46,791 um2
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -51,6 +51,8 @@ group sign-off 8, first       8b2b8d7    routed, GDS      +93.8       0         
 group sign-off 8 (recorded)   8b2b8d7    routed, GDS      +93.8       0          +6.7        0         0      4,269   SIGNOFF PASS; lock compared
 top sign-off 6, first         8b2b8d7    routed, GDS      +24.4       0          +8.8        0         fail   5,679   LVS, DRC: mirrored blocks misplaced in GDS
 top sign-off 6 (recorded)     9bb08cf    routed, GDS      +24.4       0          +8.8        0         0      5,679   SIGNOFF PASS; die 46,791 um2
+group sign-off 9, release     313766c    routed, GDS      +93.8       0          +6.7        0         0      4,269   SIGNOFF PASS; record 16/16; --release PASS
+top sign-off 7, release       313766c    routed, GDS      +24.4       0          +8.8        0         0      5,679   SIGNOFF PASS; record 16/16
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -10,17 +10,21 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 ![top placement by unit, from the final DEF that sign-off run top 6 judged](doc/layout.png)
 
-**Status: SIGNOFF PASS on both levels, on the frozen RTL; two floorplan
-targets of the requirements stay open.** The partition `ilkn_lane_group`
-has SIGNOFF PASS in run group 8 (commit 8b2b8d7) and the top `ilkn_rx` in
-run top 6 (commit 9bb08cf, on that partition's layout, with the lock
-comparison passing); both runs are recorded in runs/signoff.csv, with
-summaries in runs/group-signoff-8.txt and runs/top-signoff-6.txt. The
-project's own checks (flat timing, scan shift through all 60 chains,
-four-state, the Gray-bus and clock-tree report, the floorplan check) pass
-on the same layouts, apart from the top's utilization after routing. The
-top's outline (about 2.1:1 against 2.5:1) and that utilization (54.0%
-against 52%) stand in signoff/pending.
+**Status: release 1.0 (tag v1.0, commit 313766c) has SIGNOFF PASS on both
+levels, on the frozen RTL; two floorplan targets of the requirements stay
+open.** `make signoff` from a clean checkout of 313766c, with the lock
+comparison running, gave SIGNOFF PASS for the partition `ilkn_lane_group`
+(run group 9) and the top `ilkn_rx` (run top 7), with every recorded
+figure equal to runs group 8 and top 6, whose figures the table below
+gives (runs/group-signoff-9.txt, runs/top-signoff-7.txt,
+runs/release-1.0.rst). `signoff run --release` passed the release bars on both levels
+(SIGNOFF PASS, release). The project's own checks (flat
+timing, scan shift through all 60 chains, four-state, the Gray-bus and
+clock-tree report, the floorplan check) pass on the same layouts, apart
+from the top's utilization after routing. The top's outline (about 2.1:1
+against 2.5:1) and that utilization (54.0% against 52%) stand in
+signoff/pending, so the block does not meet every target of the
+requirements.
 
 ## Targets and results
 

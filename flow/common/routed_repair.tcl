@@ -99,20 +99,82 @@ proc repair_routed_rounds {rounds report} {
   return [expr {[failing_ends max] + [failing_ends min]}]
 }
 
-# A sign-off run's parasitics serve an ECO round only if that run judged
-# this layout, that is if its report records the checksum of the DEF that
-# the finish stage wrote.
-proc signoff_judged_layout {signoff_out def_file} {
-  set report $signoff_out/report.json
-  if {![file exists $report]} {
-    return 0
+# ECO PARASITICS
+# The routed wires are extracted by default. A sign-off run's parasitics
+# folder can be named instead (ECO_PARASITICS), so that the round repairs
+# what that run saw. They fit only the layout that the run judged, so the
+# run's report must hold the checksum of the present final DEF, and the ECO
+# stage that made that DEF must have changed nothing.
+proc read_eco_parasitics {corners} {
+  if {![info exists ::env(ECO_PARASITICS)] || $::env(ECO_PARASITICS) eq ""} {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    puts "eco parasitics: extracted"
+    return
+  }
+  set folder [file normalize $::env(ECO_PARASITICS)]
+  set report [file join [file dirname $folder] report.json]
+  set def_file $::layout_dir/final.def
+  if {![file exists $report] || ![file exists $def_file]} {
+    error "eco parasitics: $report or $def_file is missing"
   }
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set suffix [file tail [file dirname [file dirname $def_file]]]/[file tail [file dirname $def_file]]/[file tail $def_file]
-  if {![regexp "\"\[^\"\]*[string map {. \\.} $suffix]\": *\"(\[0-9a-f\]+)\"" $text -> recorded]} {
-    return 0
+  set suffix [file tail [file dirname $::layout_dir]]/[file tail $::layout_dir]/[file tail $def_file]
+  if {![regexp "\"\[^\"\]*[string map {. \\.} $suffix]\": *\"(\[0-9a-f\]+)\"" $text -> recorded]
+      || $recorded ne [lindex [exec sha256sum $def_file] 0]} {
+    error "eco parasitics: the run in $folder did not judge $def_file"
   }
-  return [expr {$recorded eq [lindex [exec sha256sum $def_file] 0]}]
+  set changes $::layout_dir/reports/6_eco_changes.txt
+  if {![file exists $changes] || [file size $changes] > 0} {
+    error "eco parasitics: the judged layout holds changes of an earlier ECO round ($changes)"
+  }
+  foreach corner $corners {
+    set file $folder/[dict get {slow SS typical TT fast FF} $corner].spef
+    if {![file exists $file]} {
+      error "eco parasitics: $file is missing"
+    }
+    foreach scene [scene_names] {
+      if {[string match ${corner}_* $scene]} {
+        read_spef -corner $scene $file
+      }
+    }
+    puts "eco parasitics: $corner from $file"
+  }
+}
+
+# Ends that miss the given margins, in every scene.
+proc ends_within {delay margin} {
+  return [llength [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]]
+}
+
+# Cells that the round added, removed or resized, one line each.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc write_cell_changes {before after file} {
+  set stream [open $file w]
+  set count 0
+  dict for {name master} $after {
+    if {![dict exists $before $name]} {
+      puts $stream "added $name $master"
+      incr count
+    } elseif {[dict get $before $name] ne $master} {
+      puts $stream "resized $name [dict get $before $name] $master"
+      incr count
+    }
+  }
+  dict for {name master} $before {
+    if {![dict exists $after $name]} {
+      puts $stream "removed $name $master"
+      incr count
+    }
+  }
+  close $stream
+  return $count
 }

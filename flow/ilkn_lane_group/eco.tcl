@@ -6,49 +6,40 @@ source $flow_dir/common/routed_repair.tcl
 
 set other_modes [list shift $::env(SHIFT_SDC_FILE)]
 set ::clock_tree_built 1
-load_stage final
+load_stage 5_2_route
 load_scenes $timing_corners $other_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+read_eco_parasitics $timing_corners
+report_scenes 6_eco_before
 
-# PARASITICS
-# The last sign-off run's extraction is read corner by corner (SS.spef for
-# the slow corner) where that run judged this layout, so that the round
-# repairs what sign-off saw. Otherwise the routed wires are extracted here.
-proc read_parasitics {} {
-  set found 0
-  set judged [signoff_judged_layout $::env(SIGNOFF_OUT) $::layout_dir/final.def]
-  puts "last sign-off run [expr {$judged ? "judged" : "did not judge"}] this layout"
-  foreach corner [expr {$judged ? $::timing_corners : {}}] {
-    set tag [dict get {slow SS typical TT fast FF} $corner]
-    set files [glob -nocomplain $::env(SIGNOFF_OUT)/parasitics/$tag.spef]
-    if {[llength $files] != 1} {
-      continue
-    }
-    foreach scene [scene_names] {
-      if {[string match ${corner}_* $scene]} {
-        read_spef -corner $scene [lindex $files 0]
-      }
-    }
-    puts "parasitics of $corner from [lindex $files 0]"
-    incr found
-  }
-  if {$found < [llength $::timing_corners]} {
-    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+# MARGINS
+# By default a round runs where some end misses, and aims at the flow's
+# margins. A call can name its own margins (ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN, in ps), and every end within them is then repaired.
+set failing [expr {[ends_within max 0] + [ends_within min 0]}]
+foreach {variable name} {setup_margin ECO_SETUP_MARGIN hold_margin ECO_HOLD_MARGIN} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+    set failing [expr {[ends_within max $setup_margin] + [ends_within min $hold_margin]}]
   }
 }
-read_parasitics
-report_scenes 7_eco_before
+puts "eco: $failing ends to repair (setup margin $setup_margin, hold margin $hold_margin ps)"
 
 # REPAIR
-remove_fillers
-global_route
-repair_routed_design $layout_dir/reports/7_eco_drc.rpt
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+# A round runs only where some end misses, so that a clean layout passes
+# through unchanged.
+set before [cell_masters]
+if {$failing > 0} {
+  global_route
+  repair_routed_design $layout_dir/reports/6_eco_drc.rpt
+  global_connect
+  check_placement -verbose
+}
+set changed [write_cell_changes $before [cell_masters] $layout_dir/reports/6_eco_changes.txt]
+puts "eco: $changed cells added, removed or resized"
 
 run_hook eco
-save_stage 7_eco
+save_stage 6_eco
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_scenes 7_eco
+report_scenes 6_eco

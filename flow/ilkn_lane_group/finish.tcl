@@ -5,7 +5,7 @@ source $flow_dir/common/clock_tree.tcl
 
 set other_modes [list shift $::env(SHIFT_SDC_FILE)]
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 6_eco
 load_scenes $timing_corners $other_modes
 
 # FILL

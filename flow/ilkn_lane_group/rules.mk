@@ -91,7 +91,7 @@ $(GROUP_LAYOUT)/5_2_route.odb: $(GROUP_LAYOUT)/5_1_grt.odb $(GROUP_LAYOUT)/stamp
 # The final database, its DEF and netlist come from one session. The files
 # beside the database get a recipe of their own, so that make reads their
 # new times before it judges the GDS.
-$(GROUP_LAYOUT)/final.odb: $(GROUP_LAYOUT)/5_2_route.odb $(GROUP_LAYOUT)/stamps/finish.sha
+$(GROUP_LAYOUT)/final.odb: $(GROUP_LAYOUT)/6_eco.odb $(GROUP_LAYOUT)/stamps/finish.sha
 	set -o pipefail; $(GROUP_ENV) $(PNR) -exit $(GROUP_FLOW)/finish.tcl \
 	  2>&1 | tee $(GROUP_LAYOUT)/logs/6_final.log || { rm -f $@; exit 1; }
 
@@ -138,12 +138,11 @@ $(GROUP_VIEWS)/ilkn_lane_group_%.lib: $(GROUP_VIEWS)/func/ilkn_lane_group_%.lib 
 .SECONDARY: $(foreach c,SS TT FF,$(GROUP_VIEWS)/func/ilkn_lane_group_$(c).lib $(GROUP_VIEWS)/shift/ilkn_lane_group_$(c).lib)
 
 # ECO
-# A scripted round on the routed database. It reads the parasitics of the
-# last sign-off run where they exist.
-GROUP_SIGNOFF_OUT ?= $(BUILD)/signoff/ilkn_lane_group
-$(GROUP_LAYOUT)/7_eco.odb: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/stamps/eco.sha
-	set -o pipefail; $(GROUP_ENV) SIGNOFF_OUT=$(GROUP_SIGNOFF_OUT) $(PNR) -exit $(GROUP_FLOW)/eco.tcl \
-	  2>&1 | tee $(GROUP_LAYOUT)/logs/7_eco.log || { rm -f $@; exit 1; }
+# A scripted round on the routed database, which the finish stage reads. It
+# changes nothing where every end meets timing.
+$(GROUP_LAYOUT)/6_eco.odb: $(GROUP_LAYOUT)/5_2_route.odb $(GROUP_LAYOUT)/stamps/eco.sha
+	set -o pipefail; $(GROUP_ENV) $(PNR) -exit $(GROUP_FLOW)/eco.tcl \
+	  2>&1 | tee $(GROUP_LAYOUT)/logs/6_eco.log || { rm -f $@; exit 1; }
 
 # The pictures come from the open-source layout viewer, since the placer
 # draws none.
@@ -172,4 +171,4 @@ cts-group: $(GROUP_LAYOUT)/4_cts.odb
 route-group: $(GROUP_LAYOUT)/5_2_route.odb $(GROUP_LAYOUT)/route.png
 final-group: $(GROUP_LAYOUT)/final.odb $(GROUP_LAYOUT)/final.gds
 views-group: $(GROUP_VIEW_FILES)
-eco-group: $(GROUP_LAYOUT)/7_eco.odb
+eco-group: $(GROUP_LAYOUT)/6_eco.odb

@@ -9,59 +9,46 @@ source $flow_dir/$level/checks.tcl
 
 set other_modes [list shift $::env(SHIFT_SDC_FILE)]
 set ::clock_tree_built 1
-load_stage final
+load_stage 5_2_route
 load_top_scenes $other_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+read_eco_parasitics $timing_corners
+report_scenes 6_eco_before
 
-# PARASITICS
-# The last sign-off run's extraction is read corner by corner where that run
-# judged this layout, so that the round repairs what sign-off saw. Otherwise
-# the routed wires are extracted here.
-set found 0
-set judged [signoff_judged_layout $::env(SIGNOFF_OUT) $layout_dir/final.def]
-puts "last sign-off run [expr {$judged ? "judged" : "did not judge"}] this layout"
-foreach corner [expr {$judged ? $timing_corners : {}}] {
-  set tag [dict get {slow SS typical TT fast FF} $corner]
-  set files [glob -nocomplain $::env(SIGNOFF_OUT)/parasitics/$tag.spef]
-  if {[llength $files] != 1} {
-    continue
+# MARGINS
+# By default a round runs where some end misses, and aims at the flow's
+# margins. A call can name its own margins (ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN, in ps), and every end within them is then repaired.
+set failing [top_failing_ends]
+foreach {variable name} {setup_margin ECO_SETUP_MARGIN hold_margin ECO_HOLD_MARGIN} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+    set failing [expr {[ends_within max $setup_margin] + [ends_within min $hold_margin]}]
   }
-  foreach scene [scene_names] {
-    if {[string match ${corner}_* $scene]} {
-      read_spef -corner $scene [lindex $files 0]
-    }
-  }
-  puts "parasitics of $corner from [lindex $files 0]"
-  incr found
 }
-if {$found < [llength $timing_corners]} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-}
-report_scenes 7_eco_before
+puts "eco: $failing ends to repair (setup margin $setup_margin, hold margin $hold_margin ps)"
 
 # REPAIR
-# A round is run only where some end fails, so that a clean database
-# passes through unchanged.
-set failing [top_failing_ends]
-puts "eco: $failing failing ends"
+# A round runs only where some end misses, so that a clean layout passes
+# through unchanged.
+set before [cell_masters]
 if {$failing > 0} {
-  remove_fillers
   global_route
-  repair_routed_design $layout_dir/reports/7_eco_drc.rpt
-  filler_placement $filler_cells
+  repair_routed_design $layout_dir/reports/6_eco_drc.rpt
   global_connect
   check_placement -verbose
 }
 if {[check_scan_chains] > 0} {
   error "scan flops outside the chains after the round"
 }
+set changed [write_cell_changes $before [cell_masters] $layout_dir/reports/6_eco_changes.txt]
+puts "eco: $changed cells added, removed or resized"
 
 run_hook eco
-save_stage 7_eco
-write_verilog -remove_cells $physical_cells $layout_dir/7_eco.v
+save_stage 6_eco
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_top_clocks 7_eco
-report_scenes 7_eco
+report_top_clocks 6_eco
+report_scenes 6_eco

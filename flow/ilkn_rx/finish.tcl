@@ -6,7 +6,7 @@ source $flow_dir/$level/timing.tcl
 
 set other_modes [list shift $::env(SHIFT_SDC_FILE)]
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 6_eco
 load_top_scenes $other_modes
 
 # FILL

@@ -54,11 +54,11 @@ $(TOP_LAYOUT)/stamps/route.sha: $(TOP_LAYOUT)/stamps/cts.sha flow/common/routed_
     $(TOP_FLOW)/route.tcl top-stamp-check
 	$(top_stamp)
 
-$(TOP_LAYOUT)/stamps/finish.sha: $(TOP_LAYOUT)/stamps/route.sha $(TOP_FLOW)/finish.tcl top-stamp-check
+$(TOP_LAYOUT)/stamps/eco.sha: $(TOP_LAYOUT)/stamps/route.sha $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/eco.tcl \
+    top-stamp-check
 	$(top_stamp)
 
-$(TOP_LAYOUT)/stamps/eco.sha: $(TOP_LAYOUT)/stamps/finish.sha $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/eco.tcl \
-    top-stamp-check
+$(TOP_LAYOUT)/stamps/finish.sha: $(TOP_LAYOUT)/stamps/eco.sha $(TOP_FLOW)/finish.tcl top-stamp-check
 	$(top_stamp)
 
 # STAGES
@@ -91,7 +91,14 @@ $(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb $(TOP_LAYOUT)/stamps/rout
 
 # The final database, its DEF and netlist come from one session, ahead of
 # extraction.
-$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/stamps/finish.sha
+# ECO
+# A scripted round on the routed database, which the finish stage reads. It
+# changes nothing where every end meets timing.
+$(TOP_LAYOUT)/6_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/stamps/eco.sha
+	set -o pipefail; $(TOP_ENV) $(PNR) -exit $(TOP_FLOW)/eco.tcl \
+	  2>&1 | tee $(TOP_LAYOUT)/logs/6_eco.log || { rm -f $@; exit 1; }
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/6_eco.odb $(TOP_LAYOUT)/stamps/finish.sha
 	set -o pipefail; $(TOP_ENV) $(PNR) -exit $(TOP_FLOW)/finish.tcl \
 	  2>&1 | tee $(TOP_LAYOUT)/logs/6_final.log || { rm -f $@; exit 1; }
 
@@ -107,14 +114,6 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/final.def $(TOP_GROUP_GDS) $(TOP_GROUP_LE
 	  -rd cells="$(foreach vt,$(TOP_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd blocks="$(TOP_GROUP_GDS)" -rd empty='fake.*' \
 	  > $(TOP_LAYOUT)/logs/final_gds.log 2>&1 || { cat $(TOP_LAYOUT)/logs/final_gds.log; rm -f $@; exit 1; }
-
-# ECO
-# A scripted round on the routed database. It reads the parasitics of the
-# last sign-off run where they exist.
-TOP_SIGNOFF_OUT ?= $(BUILD)/signoff/ilkn_rx
-$(TOP_LAYOUT)/7_eco.odb: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/stamps/eco.sha
-	set -o pipefail; $(TOP_ENV) SIGNOFF_OUT=$(TOP_SIGNOFF_OUT) $(PNR) -exit $(TOP_FLOW)/eco.tcl \
-	  2>&1 | tee $(TOP_LAYOUT)/logs/7_eco.log || { rm -f $@; exit 1; }
 
 # Static IR drop on the placed design, at the typical corner.
 $(TOP_LAYOUT)/ir/report.txt: $(TOP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/stamps/ir.sha
@@ -138,4 +137,4 @@ layout-top: $(TOP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/ir/report.txt \
 cts-top: $(TOP_LAYOUT)/4_cts.odb $(TOP_LAYOUT)/4_cts.png
 route-top: $(TOP_LAYOUT)/5_2_route.odb $(TOP_LAYOUT)/5_2_route.png
 final-top: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
-eco-top: $(TOP_LAYOUT)/7_eco.odb
+eco-top: $(TOP_LAYOUT)/6_eco.odb

@@ -83,6 +83,20 @@ foreach iterm [concat $partition_pins [list $register_mux_input]] {
 }
 puts "taken off $core_clock_port: [llength $partition_pins] partition pins and the reg_clk mux test input"
 
+# The SRAMs' clock gates get a branch of their own too, built after the
+# register tree, so that the SRAMs can be clocked ahead of the flops that
+# drive their inputs.
+set sram_gate_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[regexp $sram_gate_pattern [plain_name [[$iterm getInst] getName]]] && [$iterm isInputSignal]} {
+    lappend sram_gate_pins $iterm
+  }
+}
+foreach iterm $sram_gate_pins {
+  $iterm disconnect
+}
+puts "taken off $core_clock_port: [llength $sram_gate_pins] SRAM clock gates"
+
 # REGISTER TREES
 # The bound on skew is an option of the tree builder alone, so the tools'
 # hook adds it to clock_tree_options.
@@ -186,8 +200,77 @@ while {$stage < $trunk_max_delay_stages} {
   }
   incr stage
 }
+
+# SRAM BRANCH
+# The SRAMs' inputs come from flops beside them and need 50 ps of hold, so
+# the SRAMs are clocked sram_clock_lead ahead of the top's registers at the
+# slow corner, which keeps them inside the tree's skew bound. The branch
+# starts at the core clock mux, with one buffer there and one at each
+# cluster of SRAM clock gates, and delay buffers go ahead of it until the
+# SRAMs' clock pins land on the lead.
+lassign [$mux getLocation] root_x root_y
+set sram_head_net [add_clock_buffer sram_clock $trunk_buffer $core_net $root_x $root_y]
+
+set gate_entries [lsort -integer -index 0 [lmap iterm $sram_gate_pins {
+  concat [[$iterm getInst] getLocation] [list $iterm]
+}]]
+set clusters {}
+set cluster {}
+set last_x {}
+foreach entry $gate_entries {
+  if {$last_x ne "" && [lindex $entry 0] - $last_x > $sram_cluster_gap * $dbu} {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $entry
+  set last_x [lindex $entry 0]
+}
+lappend clusters $cluster
+set index 0
+foreach cluster $clusters {
+  set xs [lmap entry $cluster {lindex $entry 0}]
+  set ys [lmap entry $cluster {lindex $entry 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set leaf_net [add_clock_buffer sram_clock_$index $sram_clock_buffer $sram_head_net $x $y]
+  foreach entry $cluster {
+    set iterm [lindex $entry 2]
+    [$iterm getInst] swapMaster [$db findMaster $sram_gate_cell]
+    $iterm connect $leaf_net
+  }
+  incr index
+}
+puts "SRAM branch: [llength $sram_gate_pins] clock gates in $index clusters"
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sram_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+set sram_head [get_pins sram_clock/A]
+set stage 0
+while {$stage < $trunk_max_delay_stages} {
+  estimate_parasitics -placement
+  set registers [mean_arrival $register_pins slow_func]
+  set srams [mean_arrival $sram_pins slow_func]
+  puts [format "SRAM balance %d: top registers %.1f ps, SRAM clock pins %.1f ps" $stage $registers $srams]
+  if {$srams > $registers - $sram_clock_lead - 8} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $sram_head \
+    -buffer_name sram_clock_delay -net_name sram_clock_delay \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]]
+  set sram_head [get_pins [get_full_name $buffer]/A]
+  incr stage
+}
+
 foreach net [$block getNets] {
-  if {[string match core_t*_delay* [$net getName]]} {
+  if {[regexp {^(core_t.*_delay|sram_clock_delay)} [$net getName]]} {
     $net setSigType CLOCK
   }
 }

@@ -158,6 +158,11 @@ set trunk_rows_above_partitions 3   ;# rows between the partitions' edge and the
 set trunk_max_delay_stages 12
 set partition_pin_slew 20          ;# ps, where the partitions' tree latency is read
 set register_tap_buffer BUFx6f_ASAP7_75t_L
+set sram_gate_pattern {\.u_ram\.u_(read|write)_gate\.u_icg$}
+set sram_cluster_gap 15.0            ;# um between clusters of SRAM clock gates
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 45               ;# ps at SS ahead of the top's registers
+set sram_gate_cell ICGx2_ASAP7_75t_L
 set hold_margin 8
 set hold_pad_cell HB2xp67_ASAP7_75t_R
 set hold_pad_setup_room 45           ;# ps of setup slack that a hold pad may take

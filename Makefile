@@ -116,6 +116,38 @@ test-merge-views:
 	grep -q 'pin scan_out\[0\] has no timing group in the shift view' $(BUILD)/checks/views/no_arc.out
 	test ! -e $(BUILD)/checks/views/no_arc.lib
 
+# ADDED CELLS
+# Buffers, inverters and delay cells of the routed top that synthesis did not
+# make, by stage, reason and net class, and the estimated against the
+# extracted wire RC of the longest nets (runs/top-repair-cells.rst).
+REPAIR_CELLS = python3 scripts/repair_cells.py --lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+REPAIR_DIR := $(BUILD)/checks/repair_cells
+REPAIR_CASE := tests/cases/repair_cells
+
+.PHONY: repair-cells test-repair-cells
+repair-cells: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.spef $(TOP_NETLIST) $(TOP_GROUP_LEF)
+	$(REPAIR_CELLS) --lef $(SRAM_LEF) --lef $(TOP_GROUP_LEF) $(TOP_LAYOUT) --synth $(TOP_NETLIST) \
+	  --out $(REPAIR_DIR)/ilkn_rx.rst --csv $(REPAIR_DIR)/ilkn_rx.csv
+
+# The hand-written case holds one slew buffer and one delay cell. The same
+# case must fail without its placement DEF and with a component line cut short.
+test-repair-cells:
+	@mkdir -p $(REPAIR_DIR)
+	$(REPAIR_CELLS) $(REPAIR_CASE)/layout --synth $(REPAIR_CASE)/synth.v --no-spef > $(REPAIR_DIR)/case.out
+	grep -q "^added buffers, inverters and delay cells  *2 " $(REPAIR_DIR)/case.out
+	grep -q "^total  *0  *1  *0  *1  *0  *0  *2 " $(REPAIR_DIR)/case.out
+	rm -rf $(REPAIR_DIR)/missing $(REPAIR_DIR)/broken
+	cp -r $(REPAIR_CASE)/layout $(REPAIR_DIR)/missing
+	rm $(REPAIR_DIR)/missing/3_place.def
+	! $(REPAIR_CELLS) $(REPAIR_DIR)/missing --synth $(REPAIR_CASE)/synth.v --no-spef > $(REPAIR_DIR)/missing.out 2>&1
+	grep -q "^repair_cells: FAIL: no DEF .*/missing/3_place.def$$" $(REPAIR_DIR)/missing.out
+	cp -r $(REPAIR_CASE)/layout $(REPAIR_DIR)/broken
+	sed -i 's/^    - load_slew1 .*/    - load_slew1 ;/' $(REPAIR_DIR)/broken/4_cts.def
+	grep -q "^    - load_slew1 ;$$" $(REPAIR_DIR)/broken/4_cts.def
+	! $(REPAIR_CELLS) $(REPAIR_DIR)/broken --synth $(REPAIR_CASE)/synth.v --no-spef > $(REPAIR_DIR)/broken.out 2>&1
+	grep -q "^repair_cells: FAIL: .*/broken/4_cts.def:[0-9]*: cannot parse component" $(REPAIR_DIR)/broken.out
+
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the bench, coverage, mutants and constraints
 # of both levels; the flow runs the partition to GDS, its netlist is proved
@@ -149,7 +181,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views \
-	  bench-random-start
+	  test-repair-cells bench-random-start
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the

@@ -101,21 +101,24 @@ signoff/pending lists each with its figure. In short:
 ## Building and testing
 
 `bash .ci/run` is the test command. It runs the model tests, the sign-off
-command on the bench, coverage and mutants of both levels (beside the flow),
-synthesis of both levels, the partition's layout to GDS with its
+command on the bench, coverage and mutants of both levels (beside the
+flow), synthesis of both levels, the partition's layout to GDS with its
 equivalence proof, the early constraint checks of both levels, the bench's
 reset runs from random starts, and the project's own floorplan, four-state,
-scan-shift and clock-report checks and the partition views' merge, with
-their failure cases. `make signoff` rebuilds every level from this checkout,
-runs the sign-off command on each and then the own checks (`make
-own-checks`: floorplan targets on the routed layouts, four-state, scan
-shift, flat timing, clock report). `make bench` runs the bench in
-Verilator, `make bench-long` its two long runs, `make cut-lines` the
-routing supply and demand across the top's strip, and `make model` the
-Murphi protocol models (outside CI). After a sign-off run, `make handoff`
-collects the views of both levels into build/handoff/ with a manifest
-(Integration notes, "Hand-off files"), and `make clock-excerpt` copies the
-clock report's main lines into runs/handoff-clock-report.txt.
+scan-shift and clock-report checks, the partition views' merge and the
+added-cell count, with their failure cases. `make signoff` rebuilds every
+level from this checkout, runs the sign-off command on each and then the
+own checks (`make own-checks`: floorplan targets on the routed layouts,
+four-state, scan shift, flat timing, clock report). `make bench` runs the
+bench in Verilator, `make bench-long` its two long runs, `make cut-lines`
+the routing supply and demand across the top's strip, `make model` the
+Murphi protocol models (outside CI), and `make repair-cells` sorts the
+buffers, inverters and delay cells that the layout adds to the top by
+stage, reason and net class (runs/top-repair-cells.rst). After a sign-off
+run, `make handoff` collects the views of both levels into build/handoff/
+with a manifest (Integration notes, "Hand-off files"), and `make
+clock-excerpt` copies the clock report's main lines into
+runs/handoff-clock-report.txt.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF
 PASS counts as signed off), OpenROAD, Yosys, KLayout, Verilator, the Debian
@@ -135,6 +138,6 @@ gives their versions and the step each one runs.
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
-| scripts/ | own checks: floorplan targets, four-state reset, scan shift, flat timing, Gray buses and clock trees; the bump feed points; the merge of the partition's shift-mode scan arcs into its views; the hand-off manifest and clock report excerpt |
+| scripts/ | own checks: floorplan targets, four-state reset, scan shift, flat timing, Gray buses and clock trees; the bump feed points; the merge of the partition's shift-mode scan arcs into its views; the hand-off manifest and clock report excerpt; the cells that the layout adds after synthesis |
 | doc/ | plan (the specification), interface, design review, integration notes |
 | runs/ | run table, records and sign-off summaries |

@@ -14,7 +14,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
 set site_name asap7sc7p5t
 set lanes 6
 set target_utilization 0.56         ;# the trees and hold repair add about 2.5 points
-set die_width 77.76                 ;# 180 x 0.432 um, on the M3, M5 and site grids
+set die_width 85.536                ;# 198 x 0.432 um, on the M3, M5 and site grids
 set height_step 2.16                ;# whole rail pairs and M4 tracks
 set core_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -103,7 +103,13 @@ set die_width [um [expr {(($next_x + $site_dbu - 1) / $site_dbu) * $site_dbu}]]
 set group_rows [expr {int(ceil($group_height / $row_height - 1e-6))}]
 set needed_rows [expr {int(ceil(($routed_cell_growth * $top_area + $sram_area) / $target_utilization
   / $die_width / $row_height)) - $serdes_band_rows}]
-set strip_rows [expr {max($strip_min_rows, $needed_rows)}]
+# The outline's aspect sets the height, and the strip must still hold the
+# top's cells at the target utilization.
+set strip_rows [expr {int(floor($die_width / $die_aspect / $row_height)) - $serdes_band_rows - $group_rows}]
+if {$strip_rows < max($strip_min_rows, $needed_rows)} {
+  error [format "a %.2f:1 outline leaves %d strip rows, and the top needs %d" $die_aspect $strip_rows \
+    [expr {max($strip_min_rows, $needed_rows)}]]
+}
 set die_height [expr {($serdes_band_rows + $group_rows + $strip_rows) * $row_height}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]

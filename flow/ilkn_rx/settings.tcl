@@ -37,12 +37,15 @@ proc report_top_utilization {stage} {
 # FLOORPLAN
 set site_name asap7sc7p5t
 set strip_min_rows 130              ;# an SRAM and 26 rows below it
-# The strip and the SerDes band take the top's cells and SRAMs at 52% of the
-# area left by the partitions, counting the cells as they end after the
-# tree, hold repair and port buffers: the routed top of commit 81a70bf held
-# 5,401.6 um2 of cells against 3,576.5 um2 synthesized with scan flops.
+# The outline is 2.5:1, and the strip and the SerDes band must hold the
+# top's cells and SRAMs at 52% of the area left by the partitions at most,
+# counting the cells as they end after the tree, hold repair and port
+# buffers. Without crosstalk buffering the routed top of the 2.5:1 trial
+# held 4,235.2 um2 of cells against 3,576.5 um2 synthesized with scan flops
+# (1.18), and the growth allowed here leaves room over that.
+set die_aspect 2.5
 set target_utilization 0.52
-set routed_cell_growth 1.51
+set routed_cell_growth 1.25
 # u_group_1 and u_group_2 are mirrored, so that the lanes of each that go
 # to the middle SRAM cluster sit next to it.
 set group_orients {R0 MY MY R0}
@@ -54,7 +57,7 @@ set macro_halo_y 0.54               ;# keeps the strip rails off the partition p
 set serdes_band_rows 12              ;# rows under the partitions for the SerDes port buffers
 set serdes_port_layer M3
 set serdes_buffer BUFx4_ASAP7_75t_L
-set column_width 16.416             ;# logic column between facing SRAMs, 304 sites
+set column_width 20.196             ;# logic column between facing SRAMs, 374 sites
 set max_plain_channel 12.0
 set sram_orient_west MY             ;# pins face east into the column
 set sram_orient_east R0

@@ -32,6 +32,10 @@ if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# The lane outputs drive up to about 13 fF of the top's wire and gates (the
+# 99th percentile on the 2.5:1 top), so their port buffers are sized for
+# that, and the top needs no repeater at the partition's edge.
+set_load 13 [get_ports {lane_*}]
 
 # SCAN PORTS
 # The top gives the tester 3 ns of each 10 ns cycle on either side and keeps

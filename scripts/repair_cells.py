@@ -37,7 +37,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Slew repair and edge sharpening both name their buffers load_slew. A
 # stage's load_slew buffers count as edge sharpening when its log holds
 # more nets to sharpen than slew violations (tools/README.rst).
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|core_trunk|core_tree_delay|register_tap)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|core_trunk|core_tree_delay|register_tap|sram_clock)")
 PREFIX_REASONS = {
     "load_slew": "slew",
     "max_cap": "capacitance",

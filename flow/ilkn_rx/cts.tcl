@@ -259,7 +259,7 @@ while {$stage < $trunk_max_delay_stages} {
   set registers [mean_arrival $register_pins slow_func]
   set srams [mean_arrival $sram_pins slow_func]
   puts [format "SRAM balance %d: top registers %.1f ps, SRAM clock pins %.1f ps" $stage $registers $srams]
-  if {$srams > $registers - $sram_clock_lead - 8} {
+  if {$srams >= $registers - $sram_clock_lead - 8} {
     break
   }
   set buffer [insert_buffer -buffer_cell $trunk_delay_buffer -load_pins $sram_head \

@@ -106,6 +106,43 @@ if {$step eq "global"} {
   }
   puts "serdes port buffers: $serdes_buffers"
 
+  # SRAM WRITE MASKS
+  # Synthesis ties every SRAM's write mask to one tie cell, whose net then
+  # spans the strip and takes hundreds of repeaters. Each SRAM gets a tie
+  # cell of its own instead, which the placer puts beside its pins.
+  set db [ord::get_db]
+  set sram_ties 0
+  set old_ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set tie [odb::dbInst_create $block [$db findMaster $sram_tie_cell] sram_tie_$sram_ties]
+    set net [odb::dbNet_create $block sram_tie_net_$sram_ties]
+    [$tie findITerm H] connect $net
+    foreach iterm [$inst getITerms] {
+      if {[string match wmask_in* [[$iterm getMTerm] getName]]} {
+        set old [$iterm getNet]
+        if {$old ne "NULL" && $old ni $old_ties} {
+          lappend old_ties $old
+        }
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    incr sram_ties
+  }
+  foreach net $old_ties {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else {continue}}]
+    if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "SRAM write mask ties: $sram_ties"
+
   # PARTITION PIN BAND
   # Every lane word leaves its partition through the north pins and turns
   # towards its SRAM in the rows just above them. A band of partial blockage

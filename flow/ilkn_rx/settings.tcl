@@ -57,6 +57,7 @@ set macro_halo_y 0.54               ;# keeps the strip rails off the partition p
 set serdes_band_rows 12              ;# rows under the partitions for the SerDes port buffers
 set serdes_port_layer M3
 set serdes_buffer BUFx4_ASAP7_75t_L
+set sram_tie_cell TIEHIx1_ASAP7_75t_R
 set column_width 20.196             ;# logic column between facing SRAMs, 374 sites
 set max_plain_channel 12.0
 set sram_orient_west MY             ;# pins face east into the column
@@ -164,7 +165,7 @@ set register_tap_buffer BUFx6f_ASAP7_75t_L
 set sram_gate_pattern {\.u_ram\.u_(read|write)_gate\.u_icg$}
 set sram_cluster_gap 15.0            ;# um between clusters of SRAM clock gates
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 45               ;# ps at SS ahead of the top's registers
+set sram_clock_lead 25               ;# ps at SS ahead of the top's registers, within the skew bound
 set sram_gate_cell ICGx2_ASAP7_75t_L
 set hold_margin 8
 set hold_pad_cell HB2xp67_ASAP7_75t_R

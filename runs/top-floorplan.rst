@@ -159,3 +159,84 @@ the freeze and was not tried.
 Not checked here: the routed top holds 5,764 um2 of cells, 6.7% more than
 the 5,400 um2 the strip was sized for, so its utilization after routing is
 54.0% (46.7% at placement).
+
+Attempt 5: half words across the partition edge (c)
+---------------------------------------------------
+
+The earlier attempts at 2.5:1 ran with the repairs' crosstalk buffering
+on, which at global route alone had added 10,652 buffers to the top
+(runs/top-repair-cells.rst). With that buffering off (54451be) and the
+SRAM clock branch in place, the reshaped partitions (85.536 x 90.72 um)
+give a die of 342.792 x 136.89 um (46,925 um2, 2.504:1) with a 42.93 um
+strip, and columns of 20.196 um between facing SRAMs, so that the gaps
+between clusters stay at 11.9 um. The trials below ran on that floorplan
+with uncommitted RTL on top of f748ffc and a631c31.
+
+Two forms of the half-word interface were tried. Both send bits 31:0 of a
+lane word with ``lane_valid`` and bits 63:32 in the next cycle, from a
+register loaded at the read.
+
+- With the read pacing kept at one read in two cycles, the top must hold
+  each lane's low half in a register of its own until the word before has
+  met its write turn (35 flops a lane). That took the top from 5,886 to
+  6,726 flops, and the scan stitch stopped: 6,722 flops do not fit the
+  top's 12 chains of 500, and the top's ports fix the number of chains.
+  One read in three cycles would need no such register, but it failed the
+  bench's test-mode run on the elastic buffers' overflow assertion, since
+  the lanes there pass about 0.46 words a cycle.
+- With each lane read only in the cycles whose words reach the staging
+  register just before the lane's write turn (a copy of ``even_cycle`` in
+  the partition and a tied bank input per lane), the staging register
+  takes both halves and the top gains 24 flops. The bench passed, 41 of 41
+  runs, with a line rate of 100.
+
+The second form was laid out. Its cut lines (``make cut-lines``) stayed
+where the full word had put them, and ``scripts/cut_classes.py`` shows
+why: the lane words are a small part of what crosses the SRAMs.
+
+==========================  =====================  =====================
+figure                      full words             half words, turns
+==========================  =====================  =====================
+worst cut through an SRAM   1.05 (SRAM 4)          1.04 (SRAM 7)
+other SRAM cuts over 0.90   3, 7, 8, 9             3, 4, 8
+lane-word nets, SRAM 7 cut  54 of 967              164 of 1,139
+global route, after repair  1,058 edges over       414 edges over
+                            adjusted capacity,     adjusted capacity,
+                            all with free tracks   all with free tracks
+detailed route              0 violations           0 violations
+setup SS / hold FF (flow)   +76.8 / +9.5 ps        +47.5 / +8.5 ps
+top cells after routing     28,233, 4,235.2 um2    29,285, 4,318.9 um2
+hold cells added            1,959                  about 3,400
+==========================  =====================  =====================
+
+The half words halve the wires from the partitions to the staging
+registers, but the placer then puts the staging registers near the SRAMs,
+and the crossings move rather than fall. Most of the demand through an
+SRAM cut is logic placed in the 14 um band under the SRAMs and the SRAM
+read data on its way to the egress mux (256 nets at SRAM 7 in both).
+
+Neither form reaches the 0.90 that the plan set for the cut lines before
+a layout run, and the second does not lay out better than the full word.
+The RTL therefore stays as frozen at 6588959, and the half-word interface
+is not adopted.
+
+Attempt 6: 2.5:1 on the frozen RTL
+----------------------------------
+
+Global route of the full-word trial above overflowed its adjusted capacity
+on 1,058 edges, every one with free tracks left, and detailed routing
+ended with no violation. The cut-line figure counts one track for every
+net that crosses, and only on M2, M4 and M6 after the router's reserve,
+so at about 1.05 it overstates what the router meets. What had failed at
+2.5:1 before was the global route after repair, with thousands of
+buffers added against crosstalk. The layout keeps the reshaped partitions
+and the 2.5:1 outline on the frozen RTL. Its sign-off figures are in the
+README and runs/runs.rst.
+
+A trial that estimated the wires before routing from the extraction
+rules, instead of the platform's single value per um, ended with 305
+edges over the adjusted capacity at global route, +68.3 / +10.4 ps and
+4,268.1 um2 of cells after routing, against +76.8 / +9.5 ps and 4,235.2
+um2 with the platform's values. Global-route slack ran 24.5 ps under the
+routed figure with the rules and 18.2 ps under with the platform's values,
+so the flow keeps the platform's values.

@@ -206,7 +206,7 @@ global route, after repair  1,058 edges over       414 edges over
 detailed route              0 violations           0 violations
 setup SS / hold FF (flow)   +76.8 / +9.5 ps        +47.5 / +8.5 ps
 top cells after routing     28,233, 4,235.2 um2    29,285, 4,318.9 um2
-hold cells added            1,959                  about 3,400
+hold cells added            1,959                  4,309
 ==========================  =====================  =====================
 
 The half words halve the wires from the partitions to the staging

@@ -177,7 +177,10 @@ while {$y_step % $m4_pitch != 0} {
   incr y_step $row_dbu
 }
 set y_step [um $y_step]
-set sram_y [expr {floor(($die_height - $sram_height) / $y_step) * $y_step}]
+# They stand as high as the band under them allows, which must stay a
+# placement region or at most a plain channel's width.
+set sram_y [expr {min(floor(($die_height - $sram_height) / $y_step),
+  floor(($strip_bottom + $max_plain_channel) / $y_step)) * $y_step}]
 set cluster_edges {}
 foreach inst $srams fields $numbers {
   set number [lindex $fields $key]

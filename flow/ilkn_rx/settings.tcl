@@ -130,7 +130,7 @@ set clock_layers M4-M7
 set place_density 0.60
 set place_pad 1
 set pin_band_height 4.32             ;# um above the partitions' north pins
-set pin_band_density 30             ;# percent of the band that cells may fill
+set pin_band_density 50             ;# percent of the band that cells may fill
 set setup_margin 0
 set pre_cts_margin_ps 30            ;# read by the constraints before the tree
 
@@ -165,7 +165,7 @@ set register_tap_buffer BUFx6f_ASAP7_75t_L
 set sram_gate_pattern {\.u_ram\.u_(read|write)_gate\.u_icg$}
 set sram_cluster_gap 15.0            ;# um between clusters of SRAM clock gates
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 25               ;# ps at SS ahead of the top's registers, within the skew bound
+set sram_clock_lead 40               ;# ps at SS ahead of the top's registers, within the skew bound
 set sram_gate_cell ICGx2_ASAP7_75t_L
 set hold_margin 8
 set hold_pad_cell HB2xp67_ASAP7_75t_R

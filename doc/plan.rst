@@ -469,24 +469,26 @@ the outline:
 ==================  ===================  =========================================
 level               size                 reason
 ==================  ===================  =========================================
-partition           77.76 x 99.36 um     56% at floorplan, so that the tree, hold and
-                                         port buffers end at 57.1% (limit 58%); the
-                                         width lies on the M3, M5 and site grids
-top                 311.688 x 150.12 um  four partitions side by side, two of them
+partition           85.536 x 90.72 um    56% at floorplan, so that the tree, hold and
+                                         port buffers end under 58%; 198 sites of
+                                         0.432 um, on the M3, M5 and site grids
+top                 342.792 x 136.89 um  four partitions side by side, two of them
                                          mirrored, 0.3 um apart where they do not
-                                         abut; a strip and SerDes band that hold the
-                                         top's routed cells and SRAMs at 52%
+                                         abut; the height of a 2.5:1 outline
 ==================  ===================  =========================================
 
-The strip is sized from the synthesized cells times 1.51, which is what the
-tree, hold repair and port buffers added on the earlier layout. The routed
-top holds 5,764 um2 of cells, 6.7% more, so its utilization after routing
-is 54.0% (46.7% at placement). At 52% after routing the die would be about
-47,390 um2, over the 47,000 um2 of the outline goal. The die is 46,790 um2
-and about 2.1:1. The requirements ask for about 2.5:1, which needs
-partitions of about 86 x 90 um and a strip of 42 um; at that height the
-cuts through the SRAMs are over their supply (below), so the outline stays
-open.
+The die is 46,925 um2 and 2.504:1. The strip above the partitions is 42.93
+um high. Its height follows from the outline, and the floorplan stops if
+the strip would hold the top's cells, at 1.25 times their synthesized
+area, and the SRAMs over 52%. Routed, the top holds 4,174 um2 of
+cells, which with the taps and SRAMs is 44.5% of the core less the
+partitions.
+
+The first outlines were 311.688 x 150.12 um (2.08:1) with partitions of
+77.76 x 99.36 um, because at 2.5:1 the global route after repair overflowed
+with thousands of buffers that the repairs added against crosstalk. Sign-off
+judges no crosstalk, and with that buffering off the 2.5:1 outline routes
+(runs/top-floorplan.rst, attempts 5 and 6).
 
 Freeze
 ~~~~~~
@@ -496,9 +498,14 @@ each lane take the meta-frame length in every cycle of rx reset, after the
 bench showed that two writes with the lane clocks stopped left the old
 length. From the freeze, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message and here. None has
-been made since. The outline joined the limits at the freeze as goals on
-die_area_um2: at most 7,800 um2 for the partition (7,726.2 um2) and
-47,000 um2 for the top (46,790 um2).
+been made since. A half-word interface between the partitions and the top,
+which would have halved the lane wires across the strip, was tried for the
+2.5:1 outline and not adopted: it left the worst cut through an SRAM at
+1.04 of its tracks (1.05 with full words), because lane words are a small
+part of what crosses the SRAMs, and the full-word layout routes
+(runs/top-floorplan.rst, attempt 5). The outline joined the limits at the
+freeze as goals on die_area_um2: at most 7,800 um2 for the partition
+(7,759.8 um2) and 47,000 um2 for the top (46,924.8 um2).
 
 Cell counts
 ~~~~~~~~~~~
@@ -510,18 +517,19 @@ buffers, taps and fill apart, are:
 =========  =========  ========  =================================================
 level      planned    placed    reason for the difference
 =========  =========  ========  =================================================
-partition  28,000     24,248    the lane pipeline maps to fewer, larger cells
-                                than estimated; 5,926 of them are flops
-top        15,000     43,171    every deskew word's flags, the staging words and
-                                the SRAM inputs are flops with enables (5,911
-                                flops), each SRAM input takes hold padding
-                                (2,641 delay cells) and the strip's long wires
-                                take about 19,000 repair buffers
-total      127,000    140,163   four partitions and the top
+partition  28,000     24,346    the lane pipeline maps to fewer, larger cells
+                                than estimated; 5,896 of them are flops
+top        29,000     27,965    synthesis gives 21,276 cells: every deskew word's
+                                flags, the staging words and the SRAM inputs are
+                                flops with enables (5,886 flops); the layout adds
+                                6,669 buffers and delay cells
+total      141,000    125,349   four partitions and the top
 =========  =========  ========  =================================================
 
-LANES_PER_GROUP stays at 6, the top of its range. The design is neither
-padded nor cut to meet the counts.
+The top was first planned at 15,000 cells and is now planned at about
+29,000, from its synthesis and the cells that the layout adds
+(runs/top-repair-cells.rst). LANES_PER_GROUP stays at 6, the top of its
+range. The design is neither padded nor cut to meet the counts.
 
 Routing across the strip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,42 +543,52 @@ database, the nets whose pins lie on both sides of each cut and the free
 horizontal tracks across it, less the router's adjustments. On the final
 placement:
 
-=============================  ==========  ===========  ====================
-cut                            nets        tracks       demand / supply
-=============================  ==========  ===========  ====================
-through an SRAM (12 cuts)      551-1,153   1,279-1,332  0.41-0.87
-between SRAMs (8 cuts)         967-1,303   2,340        0.41-0.56
-partitions' north edge (4)     538-632     4,151        0.13-0.15
-=============================  ==========  ===========  ====================
+=============================  ===========  ===========  ===============
+cut                            nets         tracks       demand / supply
+=============================  ===========  ===========  ===============
+through an SRAM (12 cuts)      629-1,314    1,059-1,110  0.57-1.18
+between SRAMs (8 cuts)         1,012-1,467  2,063-2,114  0.48-0.71
+partitions' north edge (4)     751-856      4,566-4,567  0.16-0.19
+=============================  ===========  ===========  ===============
 
-The margin is 13% at the worst cut (SRAM 7). With the partitions upright,
-the lanes of the middle cluster (4 to 7 and 16 to 19) start at the far
-side of their partitions, and the cuts through SRAMs 3, 4 and 8 carry 1.04
-to 1.07 times their supply. u_group_1 and u_group_2 are therefore mirrored
-(runs/top-floorplan.rst).
+Six cuts through SRAMs stand at 0.99 to 1.18 of their supply, and the
+layout routes with no violation all the same: global route ends 271 edges
+over the adjusted capacity, every one with free tracks left. The count is
+a bound, since it takes a track for every net that crosses a cut, and only
+on M2, M4 and M6 after the router's reserve. At 2.5:1 the earlier layouts
+failed because the repairs had added thousands of buffers against
+crosstalk, not because of these cuts (runs/top-floorplan.rst). With the
+partitions upright, the lanes of the middle cluster (4 to 7 and 16 to 19)
+start at the far side of their partitions, so u_group_1 and u_group_2 are
+mirrored.
 
 Placement
 ~~~~~~~~~
 
-- The four partitions sit side by side along the south edge, 77.76 x 99.36
+- The four partitions sit side by side along the south edge, 85.536 x 90.72
   um each, u_group_0 in the west, over a band of 12 rows that holds one
   buffer for each SerDes data and lock port. u_group_1 and u_group_2 are
   mirrored (MY), so that their lanes for the middle cluster lie next to it.
   A mirrored copy keeps the partition's M5 pins on the top's tracks only at
   a west edge of 0.024 mod 0.048 um, so each copy moves east by the few nm
   its orientation needs, and copies that do not abut stand 0.3 um apart.
-  The top's other cells sit in the north strip, 47.52 um high.
+  The top's other cells sit in the north strip, 42.93 um high.
 - Rows run on under the partitions, covered by a hard placement blockage,
   because the open placement checker fails on rows that stop and start
   again over the die's height.
-- Each lane is a column about 13 um wide (78 / 6). Its rx logic lies in the
+- Each lane is a column about 14 um wide (85.5 / 6). Its rx logic lies in the
   south part, under its own pins, and its elastic buffer and core logic in
   the north part. The elastic buffer storage, both pointers and their
   synchronizers sit together at the rx/core boundary of the column.
-- The SRAMs sit at the north edge in three clusters of four, centred on the
-  gaps between the partitions. Each SRAM's best place is midway between its
-  two lanes, and the mean of these places for each cluster lies near the
-  partition boundaries.
+- The SRAMs sit near the north edge in three clusters of four, centred on
+  the gaps between the partitions. Each SRAM's best place is midway between
+  its two lanes, and the mean of these places for each cluster lies near
+  the partition boundaries. They stand 11.88 um above the partitions, the
+  highest place that keeps the band under them within a plain channel's
+  12 um, with 3 um of rows between them and the north edge. Each SRAM's
+  write mask is tied high by a tie cell of its own.
+- Facing SRAMs are 20.196 um apart, so that the gaps between clusters stay
+  at 11.9 um.
 - In each cluster two pairs of SRAMs face each other, one in MY and one in
   R0, so that both pin edges (M4) face the logic column between them. That
   column holds the staging registers, pointers, flags and input flops of the
@@ -595,10 +613,11 @@ partitions and the SRAMs is therefore a channel unless it holds the top's
 logic at that density.
 
 ``scripts/check_floorplan.py`` finds every such gap and judges it on the
-routed layout. On the final layout the top's logic density is 44.1%, all 21
-gaps between the partitions and the SRAMs and between facing SRAMs hold
-logic at that density or more, and the widest plain channel is the 0.3 um
-between two partitions. The gaps between clusters are 11.5 um.
+routed layout. On the final layout the top's logic density is 32.5%, and
+20 gaps between the partitions and the SRAMs and between facing SRAMs hold
+logic at that density or more. The widest plain channel is 11.88 um, a
+band under the SRAMs that holds less, which is why the SRAMs stand no
+higher. The gaps between clusters are 11.9 um.
 
 Pins
 ~~~~
@@ -639,8 +658,14 @@ top registers and SRAM clock pins                     about 370 ps
 ====================================================  =============
 
 The flops of both levels land at about 370 ps, 225 ps inside the 595 ps cap.
-Skew is planned at 60 ps against the 100 ps cap. The SRAM clock pins are
-taken off the macro tree and put on the register tree, behind their ICGs.
+Skew is planned at 60 ps against the 100 ps cap. The SRAMs' clock gates hang on a branch of
+their own from the core clock mux, one buffer at each cluster of gates,
+with delay buffers ahead of it until the SRAM clock pins lead the top's
+registers by about 40 ps at SS. Every SRAM input comes from a flop beside
+it and the SRAM view asks 50 ps of hold, so the lead saves most of the
+delay cells those inputs took on the register tree. It stays inside the
+skew cap, which counts the SRAM clock pins with the partitions' latest
+registers.
 The flag, pointer and read-enable flops of the alignment decision loop hang
 from one local branch at cluster 2 and its extensions to clusters 1 and 3,
 balanced to about 20 ps among themselves (see "Timing budgets").

@@ -244,6 +244,16 @@ cut-lines: $(BUILD)/ilkn_rx/layout/3_place.odb
 	DB=$< OUT=$(BUILD)/cuts/ilkn_rx.txt $(PNR) -exit scripts/cut_lines.tcl > $(BUILD)/cuts/ilkn_rx.log 2>&1
 	cat $(BUILD)/cuts/ilkn_rx.txt
 
+# WORST PATHS
+# The three worst setup paths of every clock on the routed top, at SS with
+# its extracted wires (runs/top-worst-paths.rst).
+.PHONY: worst-paths
+worst-paths: $(BUILD)/ilkn_rx/layout/final.odb
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; $(TOP_ENV) STAGE=final PATHS=3 $(PNR) -exit scripts/worst_paths.tcl \
+	  > $(BUILD)/checks/worst_paths.log 2>&1 || { tail -5 $(BUILD)/checks/worst_paths.log; exit 1; }
+	grep -c '^CLOCK' $(BUILD)/checks/worst_paths.log
+
 # GRAY BUSES AND CLOCK TREES
 CLOCK_REPORT_DIR := $(BUILD)/clock_report
 CLOCK_REPORT_INPUTS := $(BUILD)/ilkn_lane_group/layout/final.def $(BUILD)/ilkn_lane_group/layout/final.spef \

@@ -162,7 +162,8 @@ scan_clk     lane 0 counter 0 count[5]             scan_lockup_0_76             
 The worst internal rx_clk path is listed for reference, since the three
 worst of every lane are its lock and relock outputs.
 
-Top, through the partition timing models:
+Top, through the partition timing models, on the 2.08:1 top of that time
+(the top at 2.5:1 is listed in runs/top-worst-paths.rst):
 
 ===========  ====================================  =======================================  =========  ========================================
 clock        start                                 end                                      slack      limit

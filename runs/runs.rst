@@ -53,6 +53,17 @@ top sign-off 6, first         8b2b8d7    routed, GDS      +24.4       0         
 top sign-off 6 (recorded)     9bb08cf    routed, GDS      +24.4       0          +8.8        0         0      5,679   SIGNOFF PASS; die 46,791 um2
 group sign-off 9, release     313766c    routed, GDS      +93.8       0          +6.7        0         0      4,269   SIGNOFF PASS; record 16/16; --release PASS
 top sign-off 7, release       313766c    routed, GDS      +24.4       0          +8.8        0         0      5,679   SIGNOFF PASS; record 16/16
+top, no crosstalk buffering   54451be    routed, GDS      +90.9       0          +11.3       341       0      4,250   flow; 28,803 cells, 45.0% routed
+top ECO stage, 15 ps hold     a1f0053    routed, GDS      +90.9       0          +18.1       n/a       0      n/a     demonstration: 1,140 cells added
+top SRAM clock branch         f748ffc    global route     +32.1 GRT   0          +10.1       n/a       n/a    4,229   SRAM-input hold cells 1,200 to 160
+top 2.5:1, full words         a631c31    routed, GDS      +76.8       0          +9.5        1,058     0      4,235   trial; SRAM cuts up to 1.05
+top 2.5:1, wire model rules   trial      routed, GDS      +68.3       0          +10.4       305       0      4,268   not kept
+top half words, low halves    trial      global place     n/a         n/a        n/a         n/a       n/a    n/a     6,722 flops over 12 chains of 500
+top half words, turn reads    trial      routed, GDS      +47.5       0          +8.5        414       0      4,319   SRAM cuts up to 1.04; not adopted
+top 2.5:1, per-SRAM ties      f1a0d93    routed, GDS      +35.8       0          +12.2       911       0      4,252   channel 14.04 um under SRAM 6
+top 2.5:1, SRAMs lowered      f3b9815    routed, GDS      +32.5       0          +10.3       271       0      4,174   flow; floorplan check 8/8
+group sign-off 10 (recorded)  f1a0d93    routed, GDS      +80.3       0          +6.9        0         0      4,268   SIGNOFF PASS; 85.536 x 90.72 um
+top sign-off 8 (recorded)     943230d    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; 2.504:1, 46,925 um2
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

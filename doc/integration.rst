@@ -11,34 +11,35 @@ notes give what the chip team needs to place, time and power the block
 without its RTL. Port meanings and registers are in the Interface note.
 
 Every layout figure below (outline, pin positions, clock trees, IR drop,
-slack) is from the layouts of the partition's sign-off run 8 (8b2b8d7,
-"group 8") and the top's sign-off run 6 (9bb08cf, "top 6"), and the
-clock report and flat timing on them. runs/runs.rst lists both runs.
+slack) is from the layouts of the partition's sign-off run 10 (f1a0d93,
+"group 10") and the top's sign-off run 8 (943230d, "top 8"), which release
+1.1 (cde262c) rebuilds, and the clock report and flat timing on them.
+runs/runs.rst lists both runs.
 
 Outline and pins
 ----------------
 
-In top 6 the die is 311.688 x 150.12 um and each partition 77.76 x 99.36
-um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3 (x =
-233.904 um) are placed upright (N), u_group_1 (x = 78.072 um) and u_group_2
-(x = 155.832 um) mirrored (FN), so that their lanes for the middle SRAM
+In top 8 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
+x 90.72 um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3
+(x = 257.232 um) are placed upright (N), u_group_1 (x = 85.848 um) and
+u_group_2 (x = 171.384 um) mirrored (FN), so that their lanes for the middle SRAM
 cluster lie next to it. A mirrored partition keeps its pin edges, but the
 order of its six lane columns reverses: from west to east the lanes run 0
 to 5, 11 to 6, 17 to 12 and 18 to 23.
 
 ================  ==================================================  =====  ======  ==============================
-interface         ports                                               edge   layers  position in top 6
+interface         ports                                               edge   layers  position in top 8
 ================  ==================================================  =====  ======  ==============================
 SerDes lane L     rx_clk[L], serdes_data[32L+31:32L],                 south  M3      under lane L's own column,
-                  serdes_lock[L], serdes_relock[L]                                    x 2.6 to 308.4 um over all lanes
-core clock        core_clk                                            north  M7      x 155.9 um, the centre
-egress            egress_valid, egress_aligned, egress_data[511:0],   north  M7      x 111.1 to 195.3 um, slots 0-3
+                  serdes_lock[L], serdes_relock[L]                                    x 3.2 to 339.0 um over all lanes
+core clock        core_clk                                            north  M7      x 171.4 um, the centre
+egress            egress_valid, egress_aligned, egress_data[511:0],   north  M7      x 123.7 to 213.5 um, slots 0-3
                   egress_ctrl[7:0], egress_mask[7:0]                                  west of the centre, 4-7 east
-register port     reg_clk, reg_rst_n, cfg_req, cfg_write,             west   M4, M6  y 109.9 to 115.9 um
+register port     reg_clk, reg_rst_n, cfg_req, cfg_write,             west   M4, M6  y 101.1 to 108.1 um
                   cfg_addr[11:0], cfg_wdata[31:0], cfg_ack,
                   cfg_rdata[31:0]
-resets            core_rst_n, rx_rst_n                                west   M6      y 116.0 and 103.6 um
-test              test_mode, scan_en, scan_clk, scan_in[59:0],        west   M4, M6  y 103.6 to 149.1 um
+resets            core_rst_n, rx_rst_n                                west   M6      y 107.0 and 95.0 um
+test              test_mode, scan_en, scan_clk, scan_in[59:0],        west   M4, M6  y 95.1 to 135.9 um
                   scan_out[59:0]
 supply            VDD, VSS                                            face   M9      bump straps ("Supply and IR drop")
 ================  ==================================================  =====  ======  ==============================
@@ -59,26 +60,29 @@ Clocks
 
 All four clocks are asynchronous to each other. The 24 rx_clk come from one
 transmitter clock, so they share one rate over time and differ in phase.
-Tree figures are at SS, from the clock report on the top 6 layouts
+Tree figures are at SS, from the clock report on the top 8 layouts
 (runs/handoff-clock-report.txt).
 
 =============  ==========  ================  ===================  =========================================
 clock          port        period            source               tree
 =============  ==========  ================  ===================  =========================================
-rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.0 to 7.1 ps from die pin to partition
-                           (805.664 MHz,     each on its own      pin, then at most 188.0 ps insertion and
-                           +/-100 ppm)                            49.1 ps skew inside
-core_clk       core_clk    833.3 ps          chip PLL             191.1 to 202.8 ps to the partition pins,
-                           (1.2 GHz)                              385.0 ps insertion and 35.1 ps skew over
-                                                                  the flops of both levels
-reg_clk        reg_clk     5 ns              management           98.6 to 100.1 ps
+rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.0 to 6.7 ps from die pin to partition
+                           (805.664 MHz,     each on its own      pin, then at most 190.3 ps insertion and
+                           +/-100 ppm)                            48.8 ps skew inside
+core_clk       core_clk    833.3 ps          chip PLL             195.2 to 211.2 ps to the partition pins,
+                           (1.2 GHz)                              390.1 ps insertion and 97.5 ps skew over
+                                                                  the flops of both levels and the SRAMs
+reg_clk        reg_clk     5 ns              management           100.7 to 102.5 ps
                                              subsystem
 scan_clk       scan_clk    10 ns             tester, shift mode   replaces every clock through the core_clk
                                              only                 mux and trunk
 =============  ==========  ================  ===================  =========================================
 
-The core_clk figures include the partition's own insertion of 175.6 to
-182.2 ps, which its timing models carry inside their arcs.
+The core_clk figures include the partition's own insertion of 173.4 to
+178.9 ps, which its timing models carry inside their arcs. The SRAM clock
+pins lead the top's registers by about 40 ps on purpose (292.7 to 329.8
+ps), since every SRAM input comes from a flop beside it and the SRAM asks
+50 ps of hold.
 
 Resets
 ------
@@ -119,7 +123,7 @@ SerDes launches and samples on its own divider. The egress, register port
 and scan budgets count from the mean clock arrival at the block's port
 registers. Inputs are driven by a BUFx4_ASAP7_75t_R and every output sees
 5 fF. Setup uncertainty is 25 ps on core_clk, 37.3 ps on rx_clk, 150 ps on
-reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 6
+reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 8
 passes every slack, constraint and SDC check with these budgets.
 
 ==========================  ==================================================
@@ -138,9 +142,9 @@ rx_rst_n                    at most 350 ps to the partition pins, and 250 ps
                             inside the partition
 ==========================  ==================================================
 
-Top 6 meets every budget: its worst slack over all paths, ports included,
-is +24.4 ps setup at SS and +8.8 ps hold at FF in functional mode, and
-+593.9 ps setup and +9.0 ps hold in shift mode.
+Top 8 meets every budget: its worst slack over all paths, ports included,
+is +41.4 ps setup at SS and +8.3 ps hold at FF in functional mode, and
++595.9 ps setup and +10.6 ps hold in shift mode.
 
 The SDC files set the reference of the mean-arrival budgets with
 ``at_mean_arrival``, a procedure of the sign-off tool's SDC helper that
@@ -151,7 +155,8 @@ procedure by a reference of its own before it reads the files.
 Inside the top, each partition keeps the SerDes budgets above at its own
 pins and gives 300 ps of each core_clk cycle outside its other functional
 pins (the top's flop and up to 100 um of wire), and 4.5 ns outside in shift
-mode. Group 7 met them with +51.5 ps setup at SS and +9.5 ps hold at FF.
+mode, with its lane outputs loaded at 13 fF. Group 10 met them with +80.3
+ps setup at SS and +6.9 ps hold at FF.
 
 Supply and IR drop
 ------------------
@@ -163,7 +168,7 @@ chip's bumps, which the static IR figures assume as follows:
 
 - VDD and VSS bumps each on a 40 um grid, offset by half a pitch, with the
   first VDD bump 20 um from the die's south-west corner in x and y. On the
-  top 6 outline that gives 32 VDD and 21 VSS bumps.
+  top 8 outline that gives 24 VDD and 24 VSS bumps.
 - Each bump's 16 um pad is the chip's and is not in the block's GDS. It
   lands on the five 1.6 um M9 straps of its net under it, at a 4 um pitch.
   The sign-off feeds each strap at three points under the pad
@@ -175,13 +180,13 @@ drops add.
 =========  =====  ================  =====
 level      limit  static IR drop    run
 =========  =====  ================  =====
-partition  0.5%   0.329%            group 8
-top        2.0%   1.631%            top 6, estimate
-sum        2.5%   1.96%
+partition  0.5%   0.221%            group 10
+top        2.0%   1.505%            top 8, estimate
+sum        2.5%   1.73%
 =========  =====  ================  =====
 
-The top's figure includes the partitions' power. Top 6 gives 106.5 mW for
-the workload at TT, of which 4 x 11.7 mW are in the partitions.
+The top's figure includes the partitions' power. Top 8 gives 104.8 mW for
+the workload at TT, of which 4 x 11.8 mW are in the partitions.
 
 Partition timing models
 -----------------------
@@ -197,9 +202,9 @@ The models leave out:
 - the shift-mode arcs of every pin other than scan_out. In shift mode
   scan_in, scan_en and the functional pins keep their functional arcs,
   so the partitions' shift paths are checked by flat timing of both
-  netlists. make flat-timing gave +22.9 ps setup at SS and +9.0 ps hold
-  at FF at the top, and +5.5 ps hold inside the partitions (FF, shift
-  mode), on the layouts of top 6.
+  netlists. make flat-timing gave +32.5 ps setup at SS and +8.6 ps hold
+  at FF at the top, and +4.2 ps hold inside the partitions (FF, shift
+  mode), on the layouts of top 8.
 - power. The models carry no internal or leakage power.
 
 The chip's functional constraints must hold u_group_*/scan_out at 0, as
@@ -216,9 +221,9 @@ estimates:
 
 - the slack of every path into and out of the SRAMs at SS and FF, the
   read path to the egress in particular,
-- the SRAM clock pins' insertion in the clock report (353.0 to 364.6 ps at
+- the SRAM clock pins' insertion in the clock report (292.7 to 329.8 ps at
   SS),
-- the top's power (105.4 mW at TT) and its IR drop (1.598%).
+- the top's power (104.8 mW at TT) and its IR drop (1.505%).
 
 The SRAM has no layout, so it stays an empty cell in the top's GDS, and
 the chip must merge its own SRAM layout there.
@@ -251,7 +256,7 @@ ilkn_rx/ilkn_rx_{SS,TT,FF}.spef          top parasitics from the sign-off run, p
 ilkn_rx/ilkn_rx.{func,shift}.sdc         top constraints by mode
 ilkn_rx/scan_chains.txt                  top scan chains, order and inversion
 ilkn_lane_group/ilkn_lane_group.lef      partition abstract
-ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 6
+ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 8
 ilkn_lane_group/ilkn_lane_group.gds      partition GDS
 ilkn_lane_group/ilkn_lane_group.v        partition netlist
 ilkn_lane_group/ilkn_lane_group.pg.v     the same with VDD and VSS, fill, decap and tap cells included
@@ -275,7 +280,7 @@ Open items
 ----------
 
 signoff/pending lists the requirements' targets that the block does not yet
-meet, each with its figure, and is the reference. At top 6 it holds the
-top's aspect ratio (about 2.1:1 against 2.5:1) and its utilization after
-routing (54.0% against 52%). The SerDes bit order above also waits on the
-SerDes owner.
+meet, each with its figure, and is the reference. At top 8 it is empty.
+The core_clk skew stands 2.5 ps inside its cap at SS, which leaves the
+chip little room to move the block's clock entry. The SerDes bit order
+above also waits on the SerDes owner.

@@ -64,6 +64,8 @@ top 2.5:1, per-SRAM ties      f1a0d93    routed, GDS      +35.8       0         
 top 2.5:1, SRAMs lowered      f3b9815    routed, GDS      +32.5       0          +10.3       271       0      4,174   flow; floorplan check 8/8
 group sign-off 10 (recorded)  f1a0d93    routed, GDS      +80.3       0          +6.9        0         0      4,268   SIGNOFF PASS; 85.536 x 90.72 um
 top sign-off 8 (recorded)     943230d    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; 2.504:1, 46,925 um2
+group sign-off 11, release    cde262c    routed, GDS      +80.3       0          +6.9        0         0      4,268   SIGNOFF PASS; record 16/16; --release PASS
+top sign-off 9, release       cde262c    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; record 16/16; --release PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

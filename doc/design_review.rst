@@ -159,6 +159,109 @@ has run is listed under "Status" below the table.
        drops arriving words.
      - Lane protocol model; testbench lock-loss and relock runs.
 
+Lane-loss ECO
+-------------
+
+The registers of the lane-loss ECO (release 1.2) were reviewed as
+specified, before their RTL patch was written, by a reviewer who had no
+part in them and read only the requirements, the Interface note and the
+plan. E1 to E9 are its findings. Each was fixed in the specification
+before the patch was written. None changed the set rule that the change
+asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Lane 5 falls, firmware reads 0x20, lane 5 relocks and falls again,
+       and firmware writes 0x20 back. LANES_LOST reads 0 while LOCK_LOSSES
+       reads 2, against "a lane lost between the read and the write stays
+       set".
+     - medium
+     - The note says that a loss whose bit was already set at the read is
+       cleared by the write-back, so two losses of one lane read as one,
+       and that firmware which must see every loss reads LANES_UP after
+       the write-back.
+     - Testbench lane_loss: the repeated loss, and a second lane lost
+       between the read and the write-back.
+   * - E2
+     - A lane is disabled and LANES_UP falls with LANES_LOST at 0. The
+       sentence "a read that first returns LANES_UP bit L at 0 returns
+       LANES_LOST bit L at 1" fails, and the two are separate addresses.
+     - medium
+     - The note says that the two bits change at the same edge for an
+       enabled lane, that a fall can occur between their reads, and that
+       ALIGN_STATUS gives both of its bits from one cycle.
+     - Testbench lane_loss: reads and W1C writes at offsets -1, 0 and +1
+       from a fall, on both registers.
+   * - E3
+     - Traffic runs at MF_LENGTH 1000 and a core reset returns it to 2048.
+       The lanes come up again and lose lock later, which sets every
+       LANES_LOST bit, while the note said both read 0 until a new loss.
+     - medium
+     - The core reset row says that this holds only where LANE_ENABLE,
+       MF_LENGTH and CONTROL were at their reset values, and that the
+       later loss is recorded. CONTROL joins the core reset row of
+       "Resets".
+     - Testbench loss_resets: a core reset at MF_LENGTH 1000, with and
+       without the length written back before position 0.
+   * - E4
+     - A scan shift leaves a lane's lock flops at 1. A core reset alone
+       lets LANES_UP rise from that state and fall again, which is
+       recorded as a loss.
+     - medium
+     - After test mode all three resets must be applied, with rx_rst_n
+       asserted before core_rst_n is released.
+     - Testbench loss_resets: test mode, then all three resets, and both
+       registers read 0.
+   * - E5
+     - The ALIGN_LOST set term reads the next value of egress_aligned. If
+       that value came from the 24-lane reduction, the path would add
+       wire and two gates to a loop with 33 ps of margin.
+     - medium
+     - The plan states that the next value is one gate level from flops
+       (aligned, armed and the cluster flags, started), so the term taps
+       flop outputs only, and that the ECO lists its worst paths and keeps
+       the loop's slack.
+     - The ECO's path reports at placement, global route and routing,
+       and the ECO's sign-off slack.
+   * - E6
+     - Copying the cones of the 24 changed read data flops copies their
+       whole read mux, more cells than the added-cell goal allowed.
+     - medium
+     - The read path is patched by hand with one OR term a flop, and the
+       goals are set from the counts of the patch before sign-off.
+     - The ECO's goals in its sign-off run.
+   * - E7
+     - Lane 5's rx_clk stops. Its lock state cannot change, LANES_UP stays
+       1, the aligner loses alignment, and no register names the lane.
+     - medium
+     - The note states the limit: the loss shows only as ALIGN_LOST and
+       ALIGN_ERRORS, and the SerDes status must name the lane.
+     - Testbench loss_clock_stop: rx_clk of one lane stopped while
+       aligned.
+   * - E8
+     - At the first core reset edge LANES_UP falls with LANES_ENABLED at 1,
+       which the set rule as written would record.
+     - low
+     - The set rule excludes an edge with core reset asserted, and core
+       reset takes precedence over set and clear.
+     - Testbench loss_resets: every read after a core reset returns 0.
+   * - E9
+     - Only bits 23:0 of the read data change (bit 1 holds both registers),
+       not 25. ALIGN_STATUS was typed RO while bit 1 is W1C.
+     - low
+     - The plan says 24 read data flops. The register table gives bit 1
+       as W1C.
+     - Equivalence of the ECO'd top against the patched RTL; testbench
+       lane_loss writes 0xFFFFFFFF to 0x001 and reads 0x1 back.
+
 Status
 ------
 

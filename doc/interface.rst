@@ -141,13 +141,114 @@ Top registers
 addr    name            type  reset        meaning
 ======  ==============  ====  ===========  ==========================================
 0x000   ID              RO    0x494C4B4E   constant
-0x001   ALIGN_STATUS    RO    0            bit 0 aligned (egress_aligned)
+0x001   ALIGN_STATUS    RO    0            bit 0 aligned (egress_aligned), bit 1 W1C
 0x002   LANES_UP        RO    0            bit L: lane L has meta-frame lock
 0x003   LANES_ENABLED   RO    0xFFFFFF     bit L: lane L is enabled
 0x004   ALIGN_ERRORS    RC    0            alignment errors, 16 bits
 0x005   ALIGN_COUNT     RC    0            times egress_aligned has risen, 16 bits
 0x006   SCRATCH         RW    0            32 bits, no effect
+0x007   LANES_LOST      W1C   0            bit L: lane L was lost (ECO, release 1.2)
 ======  ==============  ====  ===========  ==========================================
+
+ALIGN_STATUS bit 1 is ALIGN_LOST (W1C, reset 0), added with LANES_LOST by the
+lane-loss ECO of release 1.2. Bit 0 stays read-only, and a write to it has
+no effect. In release 1.1 and earlier, bit 1 and address 0x007 read 0.
+
+Lane-loss record (ECO)
+~~~~~~~~~~~~~~~~~~~~~~
+
+LANES_LOST and ALIGN_LOST let firmware see which lanes dropped since it
+last looked, and whether alignment was lost in between, with two reads in
+place of the 24 LOCK_LOSSES counters. Both are
+write-1-to-clear (W1C): a write clears each bit whose write-data bit is 1
+and leaves the others. Bits 31:24 of LANES_LOST and bits 31:2 of
+ALIGN_STATUS read 0 and ignore writes.
+
+An event is judged at a core_clk edge of the top, on the registers as they
+read.
+
+- LANES_LOST bit L is set at the edge at which LANES_UP bit L changes from
+  1 to 0, if LANES_ENABLED bit L is 1 after that edge and core reset is not
+  asserted at that edge. For an enabled lane, LANES_UP bit L and LANES_LOST
+  bit L therefore change at the same edge, and every read of LANES_LOST
+  after that edge returns bit L at 1 until a write clears it.
+- ALIGN_LOST is set at the edge at which egress_aligned falls, unless
+  core reset is asserted at that edge.
+
+Core reset takes precedence over set and clear. A bit stays set until a
+write of 1 clears it or core reset clears the register. Firmware reads
+LANES_LOST and writes the value it read back. A lane lost between the read
+and the write stays set, unless its bit was already set at the read, so two
+losses of one lane read as one. Firmware that must see every loss reads
+LANES_UP after the write-back. LANES_UP and LANES_LOST are two addresses, so
+a fall can occur between their reads.
+
+The cycle of an event is the core cycle that ends at the edge that sets the
+bit. Where an access meets an event:
+
+- A write of 1 to a bit in the cycle of its event leaves the bit at 1. The
+  clear acts first and the event sets the bit, as for the counters.
+- A read in the cycle of an event returns the value before it. A read of
+  LANES_UP in that cycle still returns bit L at 1. ALIGN_STATUS returns
+  egress_aligned and ALIGN_LOST from one cycle, so its two bits read 1 and
+  the old ALIGN_LOST in the cycle of the fall, and 0 and 1 after it.
+- A write of 0 to a bit never changes it, whatever the events.
+
+LANE_ENABLE writes:
+
+- A write that disables an up lane sets no LANES_LOST bit. The lane's
+  LANES_ENABLED bit falls one cycle after the partition takes the write, and
+  its LANES_UP bit falls only after the enable has crossed into rx_clk, the
+  lane's rx reset has asserted and crossed back into core_clk, several core
+  cycles later. A later loss of that lane is
+  recorded only once it is enabled again and has come up.
+- Every write that changes the enable mask, enabling or disabling, makes the
+  aligner hunt. If the lanes were aligned, egress_aligned then falls and
+  ALIGN_LOST is set. Firmware that changes the mask clears ALIGN_LOST once
+  egress_aligned has risen again.
+- A write that leaves the mask unchanged has no effect on either register.
+- A lane that is enabled but has not come up has no LANES_UP fall, so its bit
+  is not set.
+
+A lane whose rx_clk stops keeps its lock state, so LANES_UP stays 1 and no
+loss is recorded. The aligner then sees its FIFO empty while the others
+fill, and the loss shows only as ALIGN_LOST and ALIGN_ERRORS. The SerDes
+status must name the lane.
+
+Each reset applied alone in mid-traffic, with every enabled lane up and
+aligned:
+
+==========  ========================================================================================
+reset       effect on LANES_LOST and ALIGN_LOST
+==========  ========================================================================================
+rx_rst_n    LANES_UP falls on every lane, each at its own edge up to a few cycles apart, so
+            LANES_LOST gets the bit of every lane that was up and enabled. The aligner leaves
+            alignment when the first enabled lane falls, egress_aligned falls after the last row it
+            had started, and ALIGN_LOST is set. Bits already set stay set. The LOCK_LOSSES
+            counters, in contrast, count nothing for the reset itself.
+core_rst_n  Both registers clear at the first edge with core reset asserted and stay 0 while it
+            lasts. The falls of LANES_UP and egress_aligned that the reset itself causes set
+            nothing. After the reset LANES_UP rises again without a fall, so both read 0 until a
+            new loss. This holds where LANE_ENABLE, MF_LENGTH and CONTROL were at their reset
+            values. A lane whose setting the reset changes loses lock after LANES_UP has risen
+            again, unless firmware writes the setting back before the lane's next position 0.
+            That fall sets its LANES_LOST bit, and ALIGN_LOST if the lanes had aligned. A W1C
+            write that the reset caught is served again after it, as every request is, and
+            clears any bit set in between.
+reg_rst_n   No effect on either register. A W1C write that the core had performed has cleared its
+            bits; one that the core had not yet seen is dropped and clears nothing.
+==========  ========================================================================================
+
+A read raised in the first cycle after any of the resets ends is served once
+both the reg_clk and core_clk sides are out of reset, and returns the values
+above.
+
+The flops of both registers are on the top's scan chains. A scan shift
+leaves every flop with an arbitrary value, the lanes' lock states included.
+After test mode all three resets must be applied, with rx_rst_n asserted
+before core_rst_n is released. A core reset alone would let LANES_UP rise
+from a lock state that the shift left, and its fall would then be recorded
+as a loss.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -207,8 +308,8 @@ rx_rst_n    every lane's rx side restarts: block lock, frame lock, descrambler a
             for the reset itself. Registers keep their values.
 core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         14 ns
             egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their
-            lock unless the reset values of LANE_ENABLE or MF_LENGTH change their setting. The
-            elastic buffers' read sides drain and discard without moving a pointer backwards.
+            lock unless the reset values of LANE_ENABLE, MF_LENGTH or CONTROL change their
+            setting. The elastic buffers' read sides drain and discard without moving a pointer backwards.
             A register request waits until the core is out of reset, and one that the reset
             caught is served again after it.
 reg_rst_n   the register port's reg_clk side clears and cfg_ack falls. An access that the core had     80 ns

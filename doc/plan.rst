@@ -901,6 +901,92 @@ and what we decided.
 - **Register reads of status.** STATUS and LANES_UP are read through
   synchronizers and lag the lane by up to four core cycles.
 
+Lane-loss ECO (release 1.2)
+---------------------------
+
+Release 1.2 adds LANES_LOST (0x007) and ALIGN_LOST (ALIGN_STATUS bit 1) to
+the top registers, as the Interface note gives them ("Lane-loss record
+(ECO)"). The change comes after sign-off, so it is made as an ECO on the
+signed top of release 1.1. The frozen RTL, bench, constraints and flow stay
+as they are and still rebuild release 1.1. The RTL and bench changes are
+patches in eco/lanes_lost/, applied to a copy under build/. No port of the
+top or of a partition changes, and the partitions, their layouts and their
+views are untouched.
+
+Logic
+~~~~~
+
+- 25 flops in the top register block: 24 for LANES_LOST and one for
+  ALIGN_LOST, all on the ungated core_clk tree with the synchronous core
+  reset.
+- The set terms read the inputs of the registers they watch: lane L is lost
+  when the LANES_UP flop holds 1, its input from the partition (lane_up) is
+  0 and the partition's lane_enable is 1. ALIGN_LOST is set when
+  egress_aligned is 1 and its next value is 0. The record is therefore set
+  at the same edge as the fall it records, with no extra delay flop.
+- The next value of egress_aligned is the OR of the aligner's aligned flop,
+  the start of a row (the armed flop ANDed with the three cluster flags)
+  and the egress's started flags. Every term is a flop output one gate
+  level from the OR, so the set term taps flop outputs and no net inside
+  the alignment decision loop.
+- The clear is the top register write decode at 0x007 (or 0x001, bit 1),
+  ANDed with the write data. The clear acts first and the set after.
+- The read mux gains address 0x007 and bit 1 of 0x001, so bits 23:0 of the
+  register port's core read data (24 flops) change function. No other
+  register does.
+
+Timing
+~~~~~~
+
+The new paths lie beside existing ones. lane_up and lane_enable leave the
+partitions from registers and already end at the LANES_UP and LANES_ENABLED
+flops of the top, within the 300 ps that the top keeps of each cycle. The set
+term adds two gate levels to that path. The ALIGN_LOST set term starts at
+the aligner's and the egress's flops and adds a gate load to each of them,
+among them the three cluster flags of the decision loop (33 ps of margin in
+the budget above, +41 ps of setup slack at SS in release 1.1). The record's
+read path to the core read data is the path of LANES_UP, and the clear comes
+from the register port's decode, like the counters' clears. The ECO lists
+its worst setup and hold paths in every scene at placement, global route and
+after routing, and the loop's slack must not fall below release 1.1's.
+
+Layout
+~~~~~~
+
+- The patch netlist of the 25 new flops is taken from the patched RTL
+  synthesized with the same script: their fan-in cones, cut at flops,
+  partition and SRAM pins and ports, are copied into the routed top under
+  new names (124 cells).
+- The read path is patched by hand. The read data flops keep their cones,
+  and each of the 24 gains an OR with one term, which is 1 only in the
+  decode cycle of a read at 0x007 (or 0x001 for bit 1). Copying the
+  resynthesized cones instead would replace the whole read mux of the 24
+  flops, with the four partitions' read data, and remove the cells it
+  leaves without a load. The hand term is 64 cells and removes none.
+- Every existing cell is locked. The new cells are placed at the mean of the
+  pins they connect and then legalized, so only they move.
+- Each new flop takes its clock from the nearest ungated core_clk leaf
+  buffer that drives at most 24 sinks, without a change to the tree. The
+  core_clk skew of release 1.1 is 97.5 ps at SS against 100 ps, so a leaf
+  is taken only where its arrival lies within the span of the flops it
+  already drives, and the skew is measured again after the ECO.
+- Each new flop joins the nearest top chain with room. The 12 top chains
+  hold 490 or 491 flops of 500, so no chain goes over the limit, and the
+  chain list with each flop's inversion is written again.
+- Then incremental global and detailed routing of the changed nets, fill,
+  extraction, the finish stage, the GDS and the top's views, each a scripted
+  stage with its database saved.
+
+Sign-off
+~~~~~~~~
+
+The ECO'd top has its own sign-off configuration with the top's limits. Its
+[frozen] table starts from release 1.1's signed top layout and keeps ports,
+pins, pin order, outline, placement and the clock tree, with the new flops
+listed as added sinks. Its goals bound the cells added, cells moved and nets
+rerouted, set from this plan before the sign-off run (see the ECO's run
+record for the figures).
+
 Verification notes
 ------------------
 

@@ -8,6 +8,7 @@ THREADS ?= 4
 include tools/tools.mk
 -include flow/ilkn_lane_group/rules.mk
 -include flow/ilkn_rx/rules.mk
+-include flow/ilkn_rx_eco/rules.mk
 -include murphi/model.mk
 
 .PHONY: all

@@ -1,0 +1,555 @@
+set eco_tie_high TIEHIx1_ASAP7_75t_R
+set eco_tie_low TIELOx1_ASAP7_75t_R
+set eco_leaf_band 0.1                ;# share of core_clk leaves left out at each end of the arrival span
+
+# NETLIST EDITS
+# The patch files call these. Local net names stand for new nets or for
+# nets of the signed layout, whose wires are laid again once their pins
+# change.
+set ::eco_new_cells {}
+set ::eco_new_flops {}
+set ::eco_touched {}
+array set ::eco_nets {}
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc eco_new_net {local} {
+  set net [odb::dbNet_create [ord::get_db_block] $local]
+  if {$net eq "NULL"} {
+    error "eco: net $local exists"
+  }
+  set ::eco_nets($local) $net
+  return $net
+}
+
+proc eco_net {local} {
+  if {![info exists ::eco_nets($local)]} {
+    eco_new_net $local
+  }
+  return $::eco_nets($local)
+}
+
+# A register of the patched netlist becomes the scan flop of its size, under
+# its own name, as the scan swap does.
+proc eco_register {name master} {
+  set base [master_base $master]
+  if {![dict exists $::scan_swap $base]} {
+    error "eco: $master has no scan twin"
+  }
+  set scan_master [dict get $::scan_swap $base][master_suffix $master]
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $scan_master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name exists"
+  }
+  lappend ::eco_new_flops $inst
+  lappend ::eco_new_cells $inst
+  return $inst
+}
+
+proc eco_cell {name master} {
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name exists"
+  }
+  lappend ::eco_new_cells $inst
+  return $inst
+}
+
+# The register of a source name, whatever suffix synthesis gave it.
+proc eco_register_inst {source} {
+  if {![info exists ::eco_register_names]} {
+    set ::eco_register_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set at [string first "\$" [$inst getName]]
+      if {$at > 0} {
+        dict lappend ::eco_register_names [string range [$inst getName] 0 [expr {$at - 1}]] $inst
+      }
+    }
+  }
+  set found {}
+  if {[dict exists $::eco_register_names $source]} {
+    set found [dict get $::eco_register_names $source]
+  }
+  if {[llength $found] != 1} {
+    error "eco: register $source matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# Where a cone input comes from: a pin's net in the signed layout (pin),
+# the net now on an input pin (data), a register by its source name
+# (register), a port, a new register's output (new) or a constant (tie).
+proc eco_source {local kind args} {
+  set block [ord::get_db_block]
+  switch $kind {
+    pin - new - register {
+      lassign $args name pin
+      set inst [expr {$kind eq "register" ? [eco_register_inst $name] : [eco_inst $name]}]
+      set iterm [eco_iterm $inst $pin]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          error "eco: $name/$pin has no net"
+        }
+        eco_touch $net
+      } elseif {$net eq "NULL"} {
+        set net [eco_new_net $local]
+        $iterm connect $net
+      } elseif {[lsearch -exact $::eco_new_cells $inst] < 0} {
+        eco_touch $net
+      }
+    }
+    data {
+      lassign $args name pin
+      set net [[eco_iterm [eco_inst $name] $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $name/$pin has no net"
+      }
+      eco_touch $net
+    }
+    port {
+      set bterm [$block findBTerm [lindex $args 0]]
+      if {$bterm eq "NULL"} {
+        error "eco: no port [lindex $args 0]"
+      }
+      set net [$bterm getNet]
+      eco_touch $net
+    }
+    tie {
+      set cell [eco_cell ${local}_tie [expr {[lindex $args 0] ? $::eco_tie_high : $::eco_tie_low}]]
+      set net [eco_new_net $local]
+      [signal_iterm $cell OUTPUT] connect $net
+    }
+    default {
+      error "eco: unknown source kind $kind"
+    }
+  }
+  set ::eco_nets($local) $net
+}
+
+proc eco_connect {name pin local} {
+  [eco_iterm [eco_inst $name] $pin] connect [eco_net $local]
+}
+
+proc eco_output {name pin local} {
+  eco_connect $name $pin $local
+}
+
+# An existing register takes a new net on one of its pins.
+proc eco_redirect {name pin local} {
+  eco_redirect_pin [eco_iterm [eco_inst $name] $pin] $local
+}
+
+proc eco_redirect_register {source pin local} {
+  eco_redirect_pin [eco_iterm [eco_register_inst $source] $pin] $local
+}
+
+proc eco_redirect_pin {iterm local} {
+  set name [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  eco_touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $local]
+  dict set ::eco_redirected "$name/$pin" 1
+}
+set ::eco_redirected {}
+
+# Every new cell drives a load, and every input of it is connected.
+proc eco_check_connections {} {
+  set open 0
+  foreach inst $::eco_new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$pin in {CLK SI SE}} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        puts "eco: [$inst getName]/$pin unconnected"
+        incr open
+      } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        puts "eco: [$inst getName]/$pin drives nothing"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "eco: $open open pins in the patch"
+  }
+  puts "eco: [llength $::eco_new_cells] cells added, [llength $::eco_new_flops] of them flops,\
+ [dict size $::eco_redirected] pins redirected, [dict size $::eco_touched] signed nets touched"
+}
+
+# PLACEMENT
+proc eco_pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {![$inst isPlaced] && [lsearch -exact $::eco_new_cells $inst] >= 0 && ![info exists ::eco_point($inst)]} {
+    return {}
+  }
+  if {[info exists ::eco_point($inst)]} {
+    return $::eco_point($inst)
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each new cell goes to the mean of the pins on its signal nets, new cells
+# that have a place already included, in rounds until every one has one.
+proc eco_initial_places {} {
+  array unset ::eco_point
+  set pending $::eco_new_cells
+  for {set round 0} {$round < 20 && [llength $pending] > 0} {incr round} {
+    set left {}
+    foreach inst $pending {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          set point [eco_pin_point $other]
+          if {$point ne {}} {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+          }
+        }
+      }
+      if {[llength $xs] == 0} {
+        lappend left $inst
+        continue
+      }
+      set ::eco_point($inst) [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+    set pending $left
+  }
+  if {[llength $pending] > 0} {
+    error "eco: [llength $pending] new cells have no placed neighbour"
+  }
+  foreach inst $::eco_new_cells {
+    lassign $::eco_point($inst) x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Standing cells are locked, so that legalization moves only the new ones,
+# and afterwards every standing cell must be where it was.
+proc eco_cell_records {} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $records
+}
+
+proc eco_legalize {start_cells} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      continue
+    }
+    lassign [dict get $start_cells $name] master location status
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location} {
+      puts "eco: standing cell $name moved"
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco: $moved standing cells moved in legalization"
+  }
+  set distance 0.0
+  foreach inst $::eco_new_cells {
+    lassign [$inst getLocation] x y
+    lassign $::eco_point($inst) x0 y0
+    set distance [expr {max($distance, (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]))}]
+  }
+  puts [format "eco: %d new cells legalized, farthest %.1f um from its start" [llength $::eco_new_cells] $distance]
+}
+
+# CLOCK
+# Candidate leaves drive registers of the ungated core_clk tree alone. A
+# leaf takes a new flop only while it has fewer sinks than the tree's
+# cluster size, and only if its arrival lies inside the middle of the
+# span of such leaves, so that the added load moves neither end of the
+# core_clk skew.
+proc eco_clock_leaves {scene} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    if {[clock_tree_of $inst] ne $::scan_start_clock || [behind_clock_gate $inst]} {
+      dict set leaves [$net getName] skip
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [clock_pin_arrival [get_pins [$inst getName]/CLK] $::scan_start_clock $scene]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [eco_pin_point $driver] x y
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    dict set leaves [$net getName] [list $net $x $y $sinks $arrival]
+  }
+  set leaves [dict filter $leaves script {name record} {expr {$record ne "skip"}}]
+  set times [lsort -real [lmap record [dict values $leaves] {lindex $record 4}]]
+  set count [llength $times]
+  set low [lindex $times [expr {int($count * $::eco_leaf_band)}]]
+  set high [lindex $times [expr {int($count * (1.0 - $::eco_leaf_band)) - 1}]]
+  puts [format "eco: %d core_clk leaves, arrival %.1f to %.1f ps at %s, new flops only on %.1f to %.1f ps" \
+    $count [lindex $times 0] [lindex $times end] $scene $low $high]
+  return [dict filter $leaves script {name record} {
+    set time [lindex $record 4]
+    expr {$time >= $low && $time <= $high}
+  }]
+}
+
+proc eco_connect_clocks {leaves} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set report [open $::layout_dir/reports/eco_clock_leaves.txt w]
+  puts $report "# flop leaf sinks_before distance_um leaf_arrival_ps"
+  foreach flop $::eco_new_flops {
+    lassign $::eco_point($flop) x y
+    set best {}
+    set best_distance {}
+    dict for {name record} $leaves {
+      lassign $record net leaf_x leaf_y sinks arrival
+      if {$sinks >= $::clock_cluster_size} {
+        continue
+      }
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      error "eco: no core_clk leaf with room for [$flop getName]"
+    }
+    lassign [dict get $leaves $best] net leaf_x leaf_y sinks arrival
+    [eco_iterm $flop CLK] connect $net
+    eco_touch $net
+    dict set leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}] $arrival]
+    puts $report [format "%s %s %d %.1f %.1f" [$flop getName] $best $sinks $best_distance $arrival]
+  }
+  close $report
+}
+
+# SCAN
+# Each new flop goes into the nearest chain with room, between two core_clk
+# flops that are joined directly, takes the scan enable of the flop ahead
+# of it, and the chain list is written again with the inversions counted
+# as the stitch counts them.
+proc eco_read_chains {file} {
+  set chains {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 4} {
+      error "eco: cannot parse chain line: $line"
+    }
+    lassign $line chain order name inversion
+    dict lappend chains $chain $name
+  }
+  close $stream
+  return $chains
+}
+
+proc eco_insert_scan {old_file new_file} {
+  set block [ord::get_db_block]
+  set chains [eco_read_chains $old_file]
+  set dbu [$block getDbUnitsPerMicron]
+  set flop_names [lmap flop $::eco_new_flops {$flop getName}]
+  foreach flop $::eco_new_flops {
+    lassign $::eco_point($flop) x y
+    set best {}
+    set best_distance {}
+    dict for {chain names} $chains {
+      if {[llength $names] >= $::scan_chain_limit} {
+        continue
+      }
+      for {set index 0} {$index < [llength $names] - 1} {incr index} {
+        set ahead_name [lindex $names $index]
+        set ahead [$block findInst $ahead_name]
+        set behind [$block findInst [lindex $names [expr {$index + 1}]]]
+        if {$ahead eq "NULL" || $behind eq "NULL"} {
+          error "eco: chain $chain names a missing flop"
+        }
+        foreach inst [list $ahead $behind] {
+          if {[lsearch -exact $flop_names [$inst getName]] < 0 && [clock_tree_of $inst] ne $::scan_start_clock} {
+            set inst {}
+            break
+          }
+        }
+        if {$inst eq {}} {
+          continue
+        }
+        set link [[$ahead findITerm QN] getNet]
+        if {$link eq "NULL" || [[$behind findITerm SI] getNet] ne $link} {
+          continue
+        }
+        lassign [eco_pin_point [$ahead findITerm QN]] ax ay
+        set distance [expr {(abs($ax - $x) + abs($ay - $y)) / double($dbu)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best [list $chain $index $ahead $behind $link]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "eco: no chain with room for [$flop getName]"
+    }
+    lassign $best chain index ahead behind link
+    [eco_iterm $flop SI] connect $link
+    [eco_iterm $flop SE] connect [[$ahead findITerm SE] getNet]
+    eco_touch [[$ahead findITerm SE] getNet]
+    eco_touch $link
+    [$behind findITerm SI] disconnect
+    [$behind findITerm SI] connect [[eco_iterm $flop QN] getNet]
+    dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] [$flop getName]]
+    puts [format "eco: %s into chain %s after %s (%.1f um)" [$flop getName] $chain [$ahead getName] $best_distance]
+  }
+
+  set stream [open $new_file w]
+  puts $stream "# chain order instance inversion (1: the flop holds the complement of the bit shifted in)"
+  dict for {chain names} $chains {
+    set order 0
+    foreach name $names {
+      puts $stream "$chain $order [plain_name $name] [expr {($order + 1) % 2}]"
+      incr order
+    }
+    if {[llength $names] > $::scan_chain_limit} {
+      error "eco: chain $chain has [llength $names] flops"
+    }
+  }
+  close $stream
+  puts "eco: chain lengths [lmap names [dict values $chains] {llength $names}]"
+}
+
+# ROUTING
+# Every net whose pins changed loses its wires, so that the incremental
+# global route and the detailed router lay it again.
+proc eco_destroy_touched_wires {} {
+  set block [ord::get_db_block]
+  set nets [dict keys $::eco_touched]
+  foreach inst $::eco_new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set file [open $::layout_dir/reports/eco_nets.txt w]
+  puts $file [join [lsort -unique $nets] \n]
+  close $file
+  puts "eco: [llength [lsort -unique $nets]] nets to route, wires of $destroyed signed nets removed"
+}
+
+# REPORTS
+# The worst paths to and from the new flops and the redirected pins, per
+# scene, and one line of slack each.
+proc eco_end_pins {} {
+  set pins {}
+  foreach flop $::eco_new_flops {
+    lappend pins [get_pins [$flop getName]/D] [get_pins [$flop getName]/SI]
+  }
+  foreach name [dict keys $::eco_redirected] {
+    lappend pins [get_pins $name]
+  }
+  return $pins
+}
+
+proc eco_start_pins {} {
+  return [lmap flop $::eco_new_flops {get_pins [$flop getName]/CLK}]
+}
+
+proc report_eco_paths {stage} {
+  set file $::layout_dir/reports/${stage}_eco_paths.rpt
+  set stream [open $file w]
+  close $stream
+  foreach scene [scene_names] {
+    foreach delay {max min} {
+      set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+      set worst {}
+      foreach group [list [list -to [eco_end_pins]] [list -from [eco_start_pins]]] {
+        foreach path [find_timing_paths -scenes $scene -path_delay $delay {*}$group -group_path_count 1000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        report_checks -scenes $scene -path_delay $delay {*}$group -group_path_count 3 -digits 1 >> $file
+      }
+      puts [format "eco paths %-6s %-11s %-5s worst %s ps" $stage $scene $kind \
+        [expr {$worst eq {} ? "none" : [format %.1f $worst]}]]
+    }
+  }
+}

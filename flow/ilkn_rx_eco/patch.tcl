@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/scenes.tcl
+source $flow_dir/common/clock_tree.tcl
+source $flow_dir/common/routed_repair.tcl
+source $flow_dir/$level/timing.tcl
+source $flow_dir/$level/checks.tcl
+source $flow_dir/ilkn_rx_eco/eco.tcl
+
+set other_modes [list shift $::env(SHIFT_SDC_FILE)]
+set ::clock_tree_built 1
+read_db $::env(START_DB)
+load_top_scenes $other_modes
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# START
+# The signed layout's own wires give the reference figures, and the leaf
+# arrivals that the clock connections are chosen from.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_scenes eco_start
+set start_cells [eco_cell_records]
+set leaves [eco_clock_leaves slow_func]
+
+remove_fillers
+global_route -start_incremental
+
+# NETLIST PATCH
+# The generated part copies the cones of the new registers from the
+# patched netlist. The read path is written by hand (read_term.tcl).
+source $::env(PATCH_FILE)
+source $flow_dir/ilkn_rx_eco/read_term.tcl
+eco_check_connections
+
+# PLACEMENT
+# New cells start at the mean of the pins they connect and are then
+# legalized with every standing cell locked.
+eco_initial_places
+eco_connect_clocks $leaves
+eco_insert_scan $::env(START_CHAINS) $layout_dir/scan_chains.txt
+eco_legalize $start_cells
+if {[check_scan_chains] > 0} {
+  error "eco: scan flops outside the chains"
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_eco_paths 1_patch
+report_scenes 1_patch
+save_stage 1_patch
+
+# GLOBAL ROUTE
+eco_destroy_touched_wires
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_eco_paths 2_grt
+report_scenes 2_grt
+save_stage 2_grt
+if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "grt"} {
+  exit
+}
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $layout_dir/reports/3_route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set_thread_count $threads
+save_stage 3_route
+write_cell_changes [dict map {name record} $start_cells {lindex $record 0}] [cell_masters] \
+  $layout_dir/reports/3_route_changes.txt

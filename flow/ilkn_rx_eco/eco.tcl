@@ -1,6 +1,11 @@
 set eco_tie_high TIEHIx1_ASAP7_75t_R
 set eco_tie_low TIELOx1_ASAP7_75t_R
-set eco_leaf_band 0.1                ;# share of core_clk leaves left out at each end of the arrival span
+set eco_leaf_margin 5.0              ;# ps below the latest core_clk leaf at SS
+set eco_leaf_window 20.0             ;# ps between a new flop's leaf and its anchor's leaf at SS
+
+# Repair may size and buffer the new cells only. It moves no cell, rebuilds
+# no logic and leaves the clock tree as it is.
+set eco_repair_options {-skip_cell_moves -skip_remap -skip_pin_swap -skip_gate_cloning -skip_last_gasp}
 
 # NETLIST EDITS
 # The patch files call these. Local net names stand for new nets or for
@@ -19,8 +24,14 @@ proc eco_master {name} {
   return $master
 }
 
+# The netlist reader keeps the escapes of bus indices in instance names
+# (core_state\[0\]), and new registers are named the same way.
+proc eco_db_name {name} {
+  return [string map {[ \\[ ] \\]} [plain_name $name]]
+}
+
 proc eco_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [eco_db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -65,7 +76,7 @@ proc eco_register {name master} {
     error "eco: $master has no scan twin"
   }
   set scan_master [dict get $::scan_swap $base][master_suffix $master]
-  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $scan_master] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $scan_master] [eco_db_name $name]]
   if {$inst eq "NULL"} {
     error "eco: instance $name exists"
   }
@@ -90,7 +101,7 @@ proc eco_register_inst {source} {
     foreach inst [[ord::get_db_block] getInsts] {
       set at [string first "\$" [$inst getName]]
       if {$at > 0} {
-        dict lappend ::eco_register_names [string range [$inst getName] 0 [expr {$at - 1}]] $inst
+        dict lappend ::eco_register_names [plain_name [string range [$inst getName] 0 [expr {$at - 1}]]] $inst
       }
     }
   }
@@ -224,11 +235,31 @@ proc eco_pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each new cell goes to the mean of the pins on its signal nets, new cells
-# that have a place already included, in rounds until every one has one.
-proc eco_initial_places {} {
+# A new register starts at the standing register that it watches (the
+# anchors), and every other new cell at the mean of the pins on its signal
+# nets, new cells that have a place already included, in rounds until every
+# one has one.
+proc eco_anchor {inst anchors} {
+  set name [lindex [split [plain_name [$inst getName]] \$] 0]
+  foreach {pattern anchor} $anchors {
+    if {[regsub "^$pattern\$" $name $anchor standing]} {
+      return [eco_register_inst $standing]
+    }
+  }
+  return NULL
+}
+
+proc eco_initial_places {anchors} {
   array unset ::eco_point
-  set pending $::eco_new_cells
+  set pending {}
+  foreach inst $::eco_new_cells {
+    set anchor [eco_anchor $inst $anchors]
+    if {$anchor ne "NULL"} {
+      set ::eco_point($inst) [eco_pin_point [$anchor findITerm CLK]]
+    } else {
+      lappend pending $inst
+    }
+  }
   for {set round 0} {$round < 20 && [llength $pending] > 0} {incr round} {
     set left {}
     foreach inst $pending {
@@ -273,7 +304,9 @@ proc eco_initial_places {} {
 }
 
 # Standing cells are locked, so that legalization moves only the new ones,
-# and afterwards every standing cell must be where it was.
+# and afterwards every standing cell must be where it was, with its cell or
+# the same cell in the other threshold flavour, which has the same
+# footprint and pins.
 proc eco_cell_records {} {
   set records {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -298,16 +331,23 @@ proc eco_legalize {start_cells} {
     }
     lassign [dict get $start_cells $name] master location status
     $inst setPlacementStatus $status
-    if {[$inst getLocation] ne $location} {
-      puts "eco: standing cell $name moved"
+    set now [[$inst getMaster] getName]
+    if {[$inst getLocation] ne $location || [regsub {_[RL]$} $now {}] ne [regsub {_[RL]$} $master {}]} {
+      puts "eco: standing cell $name moved or resized ($master at $location, now $now at [$inst getLocation])"
       incr moved
     }
   }
   if {$moved > 0} {
-    error "eco: $moved standing cells moved in legalization"
+    error "eco: $moved standing cells moved or resized"
   }
+  set ::eco_new_cells [lmap inst [$block getInsts] {
+    expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}
+  }]
   set distance 0.0
   foreach inst $::eco_new_cells {
+    if {![info exists ::eco_point($inst)]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     lassign $::eco_point($inst) x0 y0
     set distance [expr {max($distance, (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]))}]
@@ -317,10 +357,11 @@ proc eco_legalize {start_cells} {
 
 # CLOCK
 # Candidate leaves drive registers of the ungated core_clk tree alone. A
-# leaf takes a new flop only while it has fewer sinks than the tree's
-# cluster size, and only if its arrival lies inside the middle of the
-# span of such leaves, so that the added load moves neither end of the
-# core_clk skew.
+# new flop hangs on the nearest leaf that has fewer sinks than the tree's
+# cluster size and whose arrival lies within a window of the leaf of the
+# register it watches, since its paths start where that register's do.
+# A leaf near the latest arrival is left out, so that the added load and
+# wire cannot move the late end of the core_clk skew.
 proc eco_clock_leaves {scene} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -350,28 +391,33 @@ proc eco_clock_leaves {scene} {
   }
   set leaves [dict filter $leaves script {name record} {expr {$record ne "skip"}}]
   set times [lsort -real [lmap record [dict values $leaves] {lindex $record 4}]]
-  set count [llength $times]
-  set low [lindex $times [expr {int($count * $::eco_leaf_band)}]]
-  set high [lindex $times [expr {int($count * (1.0 - $::eco_leaf_band)) - 1}]]
-  puts [format "eco: %d core_clk leaves, arrival %.1f to %.1f ps at %s, new flops only on %.1f to %.1f ps" \
-    $count [lindex $times 0] [lindex $times end] $scene $low $high]
-  return [dict filter $leaves script {name record} {
-    set time [lindex $record 4]
-    expr {$time >= $low && $time <= $high}
-  }]
+  set ::eco_latest_leaf [lindex $times end]
+  puts [format "eco: %d core_clk leaves, arrival %.1f to %.1f ps at %s" \
+    [llength $times] [lindex $times 0] [lindex $times end] $scene]
+  return $leaves
 }
 
-proc eco_connect_clocks {leaves} {
+proc eco_connect_clocks {leaves anchors} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set report [open $::layout_dir/reports/eco_clock_leaves.txt w]
-  puts $report "# flop leaf sinks_before distance_um leaf_arrival_ps"
+  puts $report "# flop leaf sinks_before distance_um leaf_arrival_ps anchor_arrival_ps"
   foreach flop $::eco_new_flops {
     lassign $::eco_point($flop) x y
+    set anchor [eco_anchor $flop $anchors]
+    if {$anchor eq "NULL"} {
+      error "eco: [$flop getName] has no anchor register"
+    }
+    set anchor_leaf [[[$anchor findITerm CLK] getNet] getName]
+    if {![dict exists $leaves $anchor_leaf]} {
+      error "eco: anchor [$anchor getName] is not on a core_clk leaf"
+    }
+    set target [lindex [dict get $leaves $anchor_leaf] 4]
     set best {}
     set best_distance {}
     dict for {name record} $leaves {
       lassign $record net leaf_x leaf_y sinks arrival
-      if {$sinks >= $::clock_cluster_size} {
+      if {$sinks >= $::clock_cluster_size || abs($arrival - $target) > $::eco_leaf_window
+          || $arrival > $::eco_latest_leaf - $::eco_leaf_margin} {
         continue
       }
       set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
@@ -387,7 +433,7 @@ proc eco_connect_clocks {leaves} {
     [eco_iterm $flop CLK] connect $net
     eco_touch $net
     dict set leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}] $arrival]
-    puts $report [format "%s %s %d %.1f %.1f" [$flop getName] $best $sinks $best_distance $arrival]
+    puts $report [format "%s %s %d %.1f %.1f %.1f" [plain_name [$flop getName]] $best $sinks $best_distance $arrival $target]
   }
   close $report
 }
@@ -552,4 +598,68 @@ proc report_eco_paths {stage} {
         [expr {$worst eq {} ? "none" : [format %.1f $worst]}]]
     }
   }
+}
+
+# REPAIR
+# Standing cells are marked dont-touch for the round, so repair can only
+# resize new cells and add buffers, and legalization checks that none of
+# them changed. Hold is repaired to no margin, which
+# leaves every standing end, all of which meet hold, as it is.
+proc eco_repair {start_cells} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin {*}$::eco_repair_options
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin 0 {*}$::eco_repair_options
+  set_dont_use $::hold_cells
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  eco_legalize $start_cells
+}
+
+# RECORD
+# The new cells, flops and redirected pins, for the stages that follow.
+proc eco_write_record {file} {
+  set stream [open $file w]
+  foreach inst $::eco_new_cells {
+    set kind [expr {[lsearch -exact $::eco_new_flops $inst] >= 0 ? "flop" : "cell"}]
+    puts $stream "$kind [$inst getName] [[$inst getMaster] getName]"
+  }
+  foreach pin [dict keys $::eco_redirected] {
+    puts $stream "redirected $pin"
+  }
+  close $stream
+}
+
+proc eco_read_record {file} {
+  set ::eco_new_cells {}
+  set ::eco_new_flops {}
+  set ::eco_redirected {}
+  set block [ord::get_db_block]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set kind [lindex $line 0]
+    set name [lindex $line 1]
+    if {$kind eq "redirected"} {
+      dict set ::eco_redirected $name 1
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $name of the record is not in the layout"
+    }
+    lappend ::eco_new_cells $inst
+    if {$kind eq "flop"} {
+      lappend ::eco_new_flops $inst
+    }
+  }
+  close $stream
 }

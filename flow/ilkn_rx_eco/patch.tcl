@@ -37,20 +37,33 @@ source $flow_dir/ilkn_rx_eco/read_term.tcl
 eco_check_connections
 
 # PLACEMENT
-# New cells start at the mean of the pins they connect and are then
-# legalized with every standing cell locked.
-eco_initial_places
-eco_connect_clocks $leaves
+# New cells start beside the registers they watch or at the mean of the
+# pins they connect, and are then legalized with every standing cell
+# locked.
+set anchors {
+  {u_top_registers\.lanes_lost\[([0-9]+)\]} {u_aligner.lanes_up[\1]}
+  {u_top_registers\.align_lost} {u_egress.egress_aligned}
+}
+eco_initial_places $anchors
+eco_connect_clocks $leaves $anchors
 eco_insert_scan $::env(START_CHAINS) $layout_dir/scan_chains.txt
 eco_legalize $start_cells
 if {[check_scan_chains] > 0} {
   error "eco: scan flops outside the chains"
 }
-check_placement -verbose
+estimate_parasitics -placement
+report_eco_paths 1_patch_raw
 
+# REPAIR
+# The copied cells carry the sizes that synthesis chose without wires.
+# Standing cells are kept as they are, so only new cells are resized and
+# only new buffers are added.
+eco_repair $start_cells
+check_placement -verbose
 estimate_parasitics -placement
 report_eco_paths 1_patch
 report_scenes 1_patch
+eco_write_record $layout_dir/eco_cells.txt
 save_stage 1_patch
 
 # GLOBAL ROUTE

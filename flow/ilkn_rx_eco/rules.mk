@@ -54,7 +54,8 @@ $(ECO_LAYOUT)/stamps/patch.sha: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chain
     $(ECO_STAGE_SCRIPTS) top-stamp-check
 	$(top_stamp)
 
-$(ECO_LAYOUT)/stamps/finish.sha: $(ECO_LAYOUT)/stamps/patch.sha $(ECO_FLOW)/finish.tcl top-stamp-check
+$(ECO_LAYOUT)/stamps/finish.sha: $(ECO_LAYOUT)/stamps/patch.sha $(ECO_FLOW)/repair.tcl $(ECO_FLOW)/finish.tcl \
+    top-stamp-check
 	$(top_stamp)
 
 # Patch, placement, incremental global route and detailed route run in one

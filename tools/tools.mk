@@ -126,6 +126,32 @@ equiv-group: $(GROUP_SYNTH)/synth.v
 	    tools/eqcheck/ilkn_lane_group.yaml > $(GROUP_EQUIV)/job.yaml
 	cd $$(realpath $(GROUP_EQUIV)) && $(EQUIV) --config job.yaml
 
+# EQUIVALENCE OF A ROUTED TOP
+# The routed netlist against its RTL, with the partitions as black boxes
+# and the SRAMs compared at their pins. The scan outputs leave both sides
+# and scan and test mode are held off.
+TOP_EQUIV_LIBS = $(LOGIC_LIBS) $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(SRAM_LIB)
+
+# top_equiv FOLDER NETLIST STAGES SOURCES
+define top_equiv
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH) ref --top ilkn_rx $(addprefix --lib ,$(TOP_EQUIV_LIBS)) --blackbox ilkn_lane_group \
+	    --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) 2> $(1)/ref.log
+	python3 tools/eqcheck/drop_ports.py $(2) $(1)/in/net.v --top ilkn_rx --port scan_out
+	cp -r $(3) $(1)/in/stages
+	sed "s|@LIBERTY_FILES@|$(patsubst %,'%'$(comma),$(TOP_EQUIV_LIBS))|; s|,\]|]|" \
+	    tools/eqcheck/ilkn_rx.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
+endef
+
+.PHONY: equiv-top equiv-eco
+equiv-top: $(TOP_SYNTH)/synth.v $(BUILD)/ilkn_rx/layout/final.v
+	$(call top_equiv,$(BUILD)/ilkn_rx/equiv,$(BUILD)/ilkn_rx/layout/final.v,$(TOP_SYNTH)/stages,$(TOP_FILES))
+
+equiv-eco: $(ECO_SYNTH)/synth.v $(BUILD)/ilkn_rx_eco/layout/final.v
+	$(call top_equiv,$(BUILD)/ilkn_rx_eco/equiv,$(BUILD)/ilkn_rx_eco/layout/final.v,$(ECO_SYNTH)/stages,$(ECO_FILES))
+
 # BENCH FROM A RANDOM START
 # The reset runs of the bench with every flop of the block drawn at random,
 # which the sign-off runs, started from zero, never cover. The block's own

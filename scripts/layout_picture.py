@@ -168,6 +168,23 @@ def classify(design, clock_cells):
     return {name: units.get(name, "other") for name in cells}
 
 
+# Cells named in the second column of a record (kind, instance, master),
+# drawn over their unit. A name that the DEF lacks stops the picture.
+def read_marked(path, cells):
+    names = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words or words[0] == "redirected":
+            continue
+        if len(words) != 3:
+            fail(f"{path}:{number}: cannot parse '{line}'")
+        name = words[1].replace("\\", "")
+        if name not in cells:
+            fail(f"{path}:{number}: {name} is not a cell of the DEF")
+        names.append(name)
+    return names
+
+
 def draw(design, args):
     layout = db.Layout()
     top = layout.create_cell(design["name"])
@@ -219,6 +236,11 @@ def draw(design, args):
                 trunk_layer.insert(db.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(0.6))
         for name in trunk_cells:
             trunk_layer.insert(design["cells"][name].enlarged(1.2))
+        if args.mark:
+            marked = read_marked(args.mark, design["cells"])
+            marked_layer = layer(0x00c8a0, 0x004030, text=f"cells of the ECO ({len(marked)})")
+            for name in marked:
+                marked_layer.insert(design["cells"][name].enlarged(0.6))
         caption = [f"{design['name']}: placement", f"from {os.path.basename(args.def_file)}",
                    "unnamed cells take the unit", "of the cells they drive or load"]
 
@@ -288,6 +310,7 @@ def main():
     parser.add_argument("output", metavar="OUTPUT.png")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and block LEFs")
     parser.add_argument("--congestion", metavar="REPORT", help="draw this global-route congestion report instead")
+    parser.add_argument("--mark", metavar="RECORD", help="draw the cells of this ECO record on top")
     args = parser.parse_args()
     start = time.time()
     draw(read_design(args), args)

@@ -100,13 +100,12 @@ sources.VSS = [["M9", 32.4, 34.0], ["M9", 32.4, 40.0], ["M9", 32.4, 46.0], ["M9"
 # ECO
 # The ECO'd top starts from the signed top layout of release 1.1, which the
 # rules of flow/ilkn_rx rebuild. The 25 new flops are new sinks of the
-# core_clk tree, and the fillers of the rows that took new cells are laid
-# again around them.
+# core_clk tree.
 [frozen]
 start = "build/ilkn_rx/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_top_registers.lanes_lost*", "u_top_registers.align_lost*", "FILLER_*"]
-reason = "the lane-loss ECO adds the LANES_LOST and ALIGN_LOST flops on existing core_clk leaves, and fill is laid again in the rows of the new cells"
+except = ["u_top_registers.lanes_lost*", "u_top_registers.align_lost*"]
+reason = "the lane-loss ECO adds the LANES_LOST and ALIGN_LOST flops as new sinks of existing core_clk leaves"
 
 # The bounds come from the ECO's placement stage, before sign-off (doc/plan.rst,
 # "Lane-loss ECO"): 210 cells of the netlist patch (25 flops, 124 cone cells,

@@ -1,7 +1,10 @@
 set eco_tie_high TIEHIx1_ASAP7_75t_R
 set eco_tie_low TIELOx1_ASAP7_75t_R
-set eco_leaf_margin 5.0              ;# ps below the latest core_clk leaf at SS
+set eco_leaf_margin 1.0              ;# ps below the latest core_clk leaf at SS
+set eco_leaf_reach 25.0              ;# um from a new flop to its leaf driver
+set eco_leaf_extra 2                 ;# sinks over the cluster size where no leaf in reach has room
 set eco_leaf_window 20.0             ;# ps between a new flop's leaf and its anchor's leaf at SS
+set eco_max_layer M5                 ;# top signal layer of the patch's nets
 
 # Repair may size and buffer the new cells only. It moves no cell, rebuilds
 # no logic and leaves the clock tree as it is.
@@ -358,10 +361,13 @@ proc eco_legalize {start_cells} {
 # CLOCK
 # Candidate leaves drive registers of the ungated core_clk tree alone. A
 # new flop hangs on the nearest leaf that has fewer sinks than the tree's
-# cluster size and whose arrival lies within a window of the leaf of the
-# register it watches, since its paths start where that register's do.
-# A leaf near the latest arrival is left out, so that the added load and
-# wire cannot move the late end of the core_clk skew.
+# cluster size, whose driver lies within reach of the flop, and whose
+# arrival lies within a window of the leaf of the register it watches,
+# since its paths start where that register's do. The reach keeps the
+# added wire short, which would otherwise slow the leaf's edges and its
+# other sinks. Where every leaf in reach is full, one may take up to two
+# sinks over the cluster size. The latest leaf is left out, so that the
+# added load cannot move the late end of the core_clk skew.
 proc eco_clock_leaves {scene} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -414,16 +420,21 @@ proc eco_connect_clocks {leaves anchors} {
     set target [lindex [dict get $leaves $anchor_leaf] 4]
     set best {}
     set best_distance {}
-    dict for {name record} $leaves {
-      lassign $record net leaf_x leaf_y sinks arrival
-      if {$sinks >= $::clock_cluster_size || abs($arrival - $target) > $::eco_leaf_window
-          || $arrival > $::eco_latest_leaf - $::eco_leaf_margin} {
-        continue
+    foreach limit [list $::clock_cluster_size [expr {$::clock_cluster_size + $::eco_leaf_extra}]] {
+      dict for {name record} $leaves {
+        lassign $record net leaf_x leaf_y sinks arrival
+        if {$sinks >= $limit || abs($arrival - $target) > $::eco_leaf_window
+            || $arrival > $::eco_latest_leaf - $::eco_leaf_margin} {
+          continue
+        }
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$distance <= $::eco_leaf_reach && ($best eq {} || $distance < $best_distance)} {
+          set best $name
+          set best_distance $distance
+        }
       }
-      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
+      if {$best ne {}} {
+        break
       }
     }
     if {$best eq {}} {

@@ -13,7 +13,7 @@ set other_modes [list shift $::env(SHIFT_SDC_FILE)]
 set ::clock_tree_built 1
 load_stage 3_route
 load_top_scenes $other_modes
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_routing_layers -signal $min_routing_layer-$eco_max_layer -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

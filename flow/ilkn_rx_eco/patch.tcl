@@ -67,6 +67,11 @@ eco_write_record $layout_dir/eco_cells.txt
 save_stage 1_patch
 
 # GLOBAL ROUTE
+# The nets of the patch stay below the core_clk trunk, which runs on M6 and
+# M7 along the partitions' north edge beside the new cells. Wires laid next
+# to it there raised its capacitance by a tenth and moved the partitions'
+# clock by 4 to 5 ps.
+set_routing_layers -signal $min_routing_layer-$eco_max_layer -clock $clock_layers
 eco_destroy_touched_wires
 global_connect
 global_route -end_incremental

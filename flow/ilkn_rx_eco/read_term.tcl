@@ -19,6 +19,9 @@ proc read_cell {master inputs output} {
 }
 
 # DECODE
+# The read data flops hold their value through a core reset, so the term is
+# held off while core_reset is high.
+eco_source reset_n register core_reset QN
 eco_source state0_n register $read_port.core_state\[0\] QN
 eco_source state1_n register $read_port.core_state\[1\] QN
 eco_source write_n register $read_port.core_write QN
@@ -28,7 +31,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 
 read_cell AND4x1_ASAP7_75t_R {A state1_n B address3_n C address4_n D address5_n} high_a
 read_cell AND4x1_ASAP7_75t_R {A address6_n B address7_n C address8_n D address9_n} high_b
-read_cell AND3x1_ASAP7_75t_R {A address10_n B address11_n C write_n} high_c
+read_cell AND4x1_ASAP7_75t_R {A address10_n B address11_n C write_n D reset_n} high_c
 read_cell AND3x1_ASAP7_75t_R {A high_a B high_b C high_c} read_top
 
 read_cell OR4x1_ASAP7_75t_R {A state0_n B address0_n C address1_n D address2_n} low_7

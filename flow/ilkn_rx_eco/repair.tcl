@@ -106,3 +106,4 @@ proc eco_routed_round {setup_misses hold_misses drc_report} {
   detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
   set_thread_count $::threads
 }
+

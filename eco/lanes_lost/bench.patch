@@ -31,18 +31,36 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
      if (address >= 12'h400 && address < 12'h800 && address[7:0] == GREG_LANE_ENABLE)
        for (int i = 0; i < LANES_PER_GROUP; i++) begin
          lane = 6 * ((address - 12'h400) >> 8) + i;
-@@ -265,8 +271,9 @@
+@@ -257,17 +263,26 @@
+     req_q = cfg_req;
+   endtask
+ 
++  // A shift of random data leaves the register port in any state until the
++  // resets after test mode, so the handshake is not judged in between.
++  bit handshake_unchecked = 0;
++
+   always @(posedge reg_clk)
+-    if (reg_rst_n === 1'b1 && core_rst_n === 1'b1)
++    if (reg_rst_n === 1'b1 && core_rst_n === 1'b1 && !handshake_unchecked)
+       check_handshake();
+     else begin
+       ack_q = cfg_ack;
        req_q = cfg_req;
      end
  
 +  // A scan shift leaves cfg_ack at whatever the chains carry
    always @(posedge scan_clk)
 -    if (test_mode === 1'b1)
-+    if (test_mode === 1'b1 && scan_en !== 1'b1)
++    if (test_mode === 1'b1 && scan_en !== 1'b1 && !handshake_unchecked)
        check_handshake();
++    else if (test_mode === 1'b1) begin
++      ack_q = cfg_ack;
++      req_q = cfg_req;
++    end
  
    // TEST MODE MONITOR
-@@ -442,6 +449,7 @@
+   // Every register of the block runs on scan_clk in test mode, so the lane
+@@ -442,6 +457,7 @@
      if (core_rst_n !== 1'b1) begin
        phase = 0;
        aligned_q = 1'b0;
@@ -50,7 +68,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
      end else if (scoreboard_on) begin
        if (egress_aligned && !aligned_q) begin
          align_rises++;
-@@ -460,6 +468,7 @@
+@@ -460,6 +476,7 @@
        end
        if (!egress_aligned && aligned_q) begin
          align_falls++;
@@ -58,7 +76,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
          if (verbose)
            note($sformatf("egress_aligned fell after %0d rows from frame %0d", rows - rows_at_align, first_frame));
        end
-@@ -528,7 +537,7 @@
+@@ -528,7 +545,7 @@
    // Disabled lanes are held in rx reset, so they show neither lock nor up.
    task automatic check_status(input string what);
      logic [5:0] enables;
@@ -67,7 +85,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
      read_check(REG_LANES_ENABLED, {8'h0, enable_mask}, what);
      read_check(REG_LANES_UP, {8'h0, enable_mask}, what);
      for (int g = 0; g < GROUPS; g++) begin
-@@ -1953,7 +1962,7 @@
+@@ -1953,7 +1970,7 @@
      if (align_rises != rises)
        fail("aligned with one lane 40 blocks behind the others");
      read_check(REG_ALIGN_ERRORS, 32'h1, "hunting with one lane 40 blocks behind");
@@ -76,7 +94,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
  
      for (int lane = 0; lane < LANES; lane++)
        if (lane != late)
-@@ -2399,6 +2408,564 @@
+@@ -2399,6 +2416,566 @@
      check_align_count("functional mode after test mode");
    endtask
  
@@ -572,6 +590,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
 +    enter_test_mode();
 +    relock_allowed = 1;
 +    words_unchecked = 0;
++    handshake_unchecked = 1;
 +    scan_en = 1'b1;
 +    for (int cycle = 0; cycle < 520; cycle++) begin
 +      @(negedge scan_clk);
@@ -592,6 +611,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
 +    reg_clock_on = 1;
 +    rx_clocks_on = 1;
 +    power_up(100.0);
++    handshake_unchecked = 0;
 +    read_check(REG_LANES_LOST, 32'h0, "first access after the resets that follow test mode", 1);
 +    read_check(REG_ALIGN_STATUS, 32'h0, "after the resets that follow test mode", 1);
 +    frame = tx_frame[0];
@@ -641,7 +661,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
    // RUNS OUTSIDE SIGN-OFF
    // Neither is a sign-off run, and both are run by hand
    // (make bench BENCH_RUNS=NAME).
-@@ -2514,7 +3081,21 @@
+@@ -2514,7 +3091,21 @@
      case (test_name)
        "workload_plus100": test_workload(100.0);
        "workload_minus100": test_workload(-100.0);
@@ -664,7 +684,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
        "bit_order": test_bit_order();
        "errors": test_errors();
        "review": test_review();
-@@ -2524,6 +3105,9 @@
+@@ -2524,6 +3115,9 @@
        "mf_length": test_mf_length();
        "overflow": test_overflow();
        "test_mode": test_test_mode();

@@ -237,11 +237,35 @@ every clock. SDFH flops have only an inverted output, so data inverts along
 a chain, and each level's scan_chains.txt gives the order and inversion of
 every flop.
 
+Release 1.2: lane-loss ECO
+--------------------------
+
+Release 1.2 adds two top registers, LANES_LOST (0x007) and ALIGN_LOST
+(ALIGN_STATUS bit 1), both write-1-to-clear. The Interface note ("Lane-loss
+record (ECO)") gives their rules. After test mode, all three resets must be
+applied, with rx_rst_n asserted before core_rst_n is released, or the record
+can show a loss that never happened. No port, pin, outline or timing budget
+changes, and the partitions are those of release 1.1.
+
+The change was made as an ECO on the signed top of release 1.1. The release
+netlist, GDS and SPEF of the top are those of the ECO'd top
+(build/ilkn_rx_eco/layout/final.*), which the hand-off takes. The ECO adds
+25 flops and their logic to the top, hangs the flops on existing core_clk
+leaves and inserts them into top chains, so scan_chains.txt of the top is
+the ECO's. The partition's views and chains are unchanged.
+
+The ECO is rebuilt from the repository by ``make signoff``, which rebuilds
+release 1.1 first. ``make final-eco`` alone applies the patches of
+eco/lanes_lost/ to a copy of the frozen sources under build/eco/,
+synthesizes the copy, copies the new registers' logic into release 1.1's
+routed top and routes it (flow/ilkn_rx_eco). ``make handoff`` then takes
+the top's views from the ECO'd top.
+
 Hand-off files
 --------------
 
 ``make handoff`` collects the views into build/handoff/ after ``make
-signoff`` has judged both levels, and writes manifest.json and SHA256SUMS
+signoff`` has judged both levels and the ECO'd top, and writes manifest.json and SHA256SUMS
 there. It stops when a level's sign-off report is missing, when a listed
 file is missing, empty or not of its kind, and when a layout, view or
 source differs from the checksums that the report recorded.

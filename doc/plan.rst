@@ -962,20 +962,31 @@ Layout
   decode cycle of a read at 0x007 (or 0x001 for bit 1). Copying the
   resynthesized cones instead would replace the whole read mux of the 24
   flops, with the four partitions' read data, and remove the cells it
-  leaves without a load. The hand term is 64 cells and removes none.
-- Every existing cell is locked. The new cells are placed at the mean of the
-  pins they connect and then legalized, so only they move.
+  leaves without a load. The hand term is 61 cells and removes none.
+- Every existing cell is locked. A new flop starts beside the register it
+  watches (LANES_UP bit L, egress_aligned), every other new cell at the
+  mean of the pins it connects, and legalization moves only new cells.
 - Each new flop takes its clock from the nearest ungated core_clk leaf
-  buffer that drives at most 24 sinks, without a change to the tree. The
-  core_clk skew of release 1.1 is 97.5 ps at SS against 100 ps, so a leaf
-  is taken only where its arrival lies within the span of the flops it
-  already drives, and the skew is measured again after the ECO.
-- Each new flop joins the nearest top chain with room. The 12 top chains
-  hold 490 or 491 flops of 500, so no chain goes over the limit, and the
-  chain list with each flop's inversion is written again.
-- Then incremental global and detailed routing of the changed nets, fill,
-  extraction, the finish stage, the GDS and the top's views, each a scripted
-  stage with its database saved.
+  buffer within 25 um whose arrival at SS lies within 20 ps of the leaf of
+  the register it watches, without a change to the tree. A leaf takes at
+  most 24 sinks, or 26 where no leaf in reach has room. A far leaf is not
+  an option: wires of 100 um to the new flops raised the leaf slew to
+  139 ps and the core_clk skew to 110 ps in a first trial.
+- Each new flop joins the nearest top chain with room, between two core_clk
+  flops joined directly. The 12 top chains hold 490 or 491 flops of 500,
+  so no chain goes over the limit, and the chain list with each flop's
+  inversion is written again.
+- The new cells are repaired with every standing cell dont-touch: sizes and
+  buffers for slew, setup and hold on the new cells only.
+- The patch's nets are routed on M2 to M5, below the core_clk trunk on M6
+  and M7 that runs beside the new cells. Incremental global and detailed
+  routing lay only the changed nets, and the router may move neighbours.
+- On extracted wires, gates on a path through the patch that keeps less
+  than 10 ps of setup become the LVT cell of the same footprint, standing
+  gates included, which moves no cell and no wire. What still misses is
+  repaired on new cells, with a delay cell for each hold miss, and routed
+  again. Then fill, the final database, extraction, the GDS and the top's
+  views, each a scripted stage with its database saved.
 
 Sign-off
 ~~~~~~~~

@@ -10,17 +10,13 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 ![top placement by unit, from the final DEF that sign-off run top 8 judged](doc/layout.png)
 
-**Status: release 1.1 (commit cde262c, tag v1.1) has SIGNOFF PASS on both
-levels at the requirements' 2.5:1 outline, on the frozen RTL, and
-signoff/pending is empty.** `make signoff` from a clean checkout of
-cde262c, with the lock comparison running, gave SIGNOFF PASS for the
-partition `ilkn_lane_group` (run group 11) and the top `ilkn_rx` (run top
-9), with every recorded figure equal to runs group 10 and top 8, whose
-figures the table below gives (runs/release-1.1.rst). `signoff run
---release` passed the release bars on both levels. The project's own
-checks (floorplan targets, four-state, scan shift through all 60 chains,
-flat timing, the Gray-bus and clock-tree report) pass on the same layouts.
-Release 1.0 was commit 313766c (tag v1.0, runs/release-1.0.rst).
+**Status: release 1.2 adds the lane-loss registers LANES_LOST and
+ALIGN_LOST to the top as an ECO on release 1.1's signed top.** The frozen
+RTL, bench, constraints and flow still rebuild release 1.1 (commit cde262c,
+tag v1.1; release 1.0 was 313766c). The ECO is a script on that database
+with its patches in eco/lanes_lost/ and its own sign-off configuration
+(signoff/ilkn_rx_eco.toml); its run record is runs/eco-lanes-lost.rst. The
+release run of 1.2 and its verdicts are in runs/release-1.2.rst.
 
 ## Targets and results
 
@@ -75,6 +71,15 @@ outline and not adopted (doc/plan.rst, "Freeze").
 ## Open items and weaknesses
 
 signoff/pending is empty. Noticed and left as they are:
+
+- Crosstalk delay and noise are analysed neither by the sign-off command
+  nor by the flow. The top's noise repair is off (tools/hooks/setup.tcl),
+  because its buffering against crosstalk was most of the cells that release
+  1.0 added and sign-off judges none of it (runs/top-repair-cells.rst).
+- The ECO'd top's core_clk skew across the top and partitions is 100.0 ps at
+  SS against a cap of 100 ps. The ECO's routing raised the capacitance of the
+  trunk to the partitions and delayed their clock by about 3 ps
+  (runs/eco-lanes-lost.rst).
 
 - The core_clk skew across the top and partitions is 97.5 ps at SS
   against 100 ps. The SRAM clock pins lead the top's registers by about 40

@@ -284,6 +284,15 @@ Status
   in every cycle of rx reset (6588959).
 - R13: the first synthesis set the partition at 77.76 x 99.36 um.
 
+- E1 to E4 and E7 to E9: the ECO's bench (the locked bench with
+  eco/lanes_lost/bench.patch) runs lane_loss, loss_resets and
+  loss_clock_stop inside its register run, and passes on the patched RTL and
+  in gate simulation of the ECO'd netlist (runs/eco-lanes-lost.rst). E4 is
+  checked at RTL without chains; the scan-shift simulation covers the
+  chains of the routed netlist.
+- E5 and E6: the ECO's path reports at placement, global route and routing,
+  and its sign-off, in runs/eco-lanes-lost.rst.
+
 The reference model's tests (``tests/test_model.py``) decode the lane vectors
 with both bit orders and check the lock, scrambler and CRC32 rules. They
 check the rules, not the RTL, so they cover none of the rows above on their

@@ -304,7 +304,10 @@ Open items
 ----------
 
 signoff/pending lists the requirements' targets that the block does not yet
-meet, each with its figure, and is the reference. At top 8 it is empty.
+meet, each with its figure, and is the reference. At top 8 it was empty. For
+release 1.2 it holds one row, the ECO's own goal on rerouted nets (4,613
+against 800), which changes nothing at the block's boundary. The ECO'd
+top's core_clk skew stands at its cap of 100 ps at SS.
 The core_clk skew stands 2.5 ps inside its cap at SS, which leaves the
 chip little room to move the block's clock entry. The SerDes bit order
 above also waits on the SerDes owner.

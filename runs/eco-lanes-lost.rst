@@ -116,6 +116,10 @@ passed, gatesim and goals failed.
   typical view), 104.9 mW, cell area 4,215.7 um2, mutants 93% and control
   100%.
 
+The release build of 27df694 (ECO sign-off 2, runs/eco-signoff-2.txt)
+repeated every figure above with the corrected bench: SIGNOFF OPEN, 30
+checks passed, goals open on nets rerouted (runs/release-1.2.rst).
+
 Own checks on the ECO'd top (make own-checks-eco, same layout): floorplan
 8/8 (utilization 44.7%), four-state pass, scan shift 60 of 60 chains, flat
 timing pass (setup +9.3 ps at SS, hold +6.8 ps at FF, +4.0 ps inside the

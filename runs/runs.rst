@@ -66,6 +66,12 @@ group sign-off 10 (recorded)  f1a0d93    routed, GDS      +80.3       0         
 top sign-off 8 (recorded)     943230d    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; 2.504:1, 46,925 um2
 group sign-off 11, release    cde262c    routed, GDS      +80.3       0          +6.9        0         0      4,268   SIGNOFF PASS; record 16/16; --release PASS
 top sign-off 9, release       cde262c    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; record 16/16; --release PASS
+ECO trial, nearest leaves     91ea8f6    routed, GDS      +10.1      0          +7.7        0         n/a    n/a     ECO paths; skew 110.3, clock slew
+ECO trial, leaves in reach    91ea8f6+   routed, GDS      +23.6      0          +7.1        0         n/a    n/a     uncommitted step to 24d6d35; skew 101.2
+ECO sign-off 1 (recorded)     24d6d35    routed, GDS      +15.3      0          +5.5        0         0      4,216   FAIL: gatesim (bench), goals
+group sign-off 12, release    27df694    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
+top sign-off 10, release      27df694    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS
+ECO sign-off 2, release       27df694    routed, GDS      +15.3      0          +5.5        0         0      4,216   OPEN: nets rerouted; --release FAIL
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

@@ -8,45 +8,59 @@ elastic buffer into the 1.2 GHz core clock. Four hardened partitions
 top (`ilkn_rx`) deskews the lanes in twelve SRAM FIFOs, aligns them on the
 sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
-![top placement by unit, from the final DEF that sign-off run top 8 judged](doc/layout.png)
+![ECO'd top placement by unit, the ECO's cells marked, from the final DEF that sign-off run eco 2 judged](doc/layout.png)
 
-**Status: release 1.2 adds the lane-loss registers LANES_LOST and
-ALIGN_LOST to the top as an ECO on release 1.1's signed top.** The frozen
-RTL, bench, constraints and flow still rebuild release 1.1 (commit cde262c,
-tag v1.1; release 1.0 was 313766c). The ECO is a script on that database
-with its patches in eco/lanes_lost/ and its own sign-off configuration
-(signoff/ilkn_rx_eco.toml); its run record is runs/eco-lanes-lost.rst. The
-release run of 1.2 and its verdicts are in runs/release-1.2.rst.
+**Status: release 1.2 (commit 27df694, tag v1.2) adds the lane-loss
+registers LANES_LOST and ALIGN_LOST as an ECO on release 1.1's signed top.
+The partition and release 1.1's top have SIGNOFF PASS; the ECO'd top has
+SIGNOFF OPEN, with all 30 checks passing and one open item, its own goal
+on rerouted nets.** `make signoff` from a clean checkout of 27df694 rebuilt
+the partition, release 1.1's top and the ECO'd top, and gave SIGNOFF PASS
+for `ilkn_lane_group` (run group 12) and `ilkn_rx` (top 10) and SIGNOFF
+OPEN for `ilkn_rx_eco` (eco 2): the ECO rerouted 4,613 nets against the
+800 that its plan set, because the detailed router also lays again the
+patch's neighbours (signoff/pending). The project's own checks pass on all
+three layouts, the ECO'd top's routed netlist is proved equal to the
+patched RTL. `signoff run --release` passed the partition and release
+1.1's top and failed the ECO'd top on that goal alone, since the release
+bars allow no open item (runs/release-1.2.rst). The frozen RTL, bench, constraints and flow still
+rebuild release 1.1 (cde262c, tag v1.1); release 1.0 was 313766c. The ECO's
+patches are in eco/lanes_lost/, its scripts in flow/ilkn_rx_eco/, its
+sign-off configuration is signoff/ilkn_rx_eco.toml and its record
+runs/eco-lanes-lost.rst.
 
 ## Targets and results
 
 "group 10" is the partition's sign-off run at f1a0d93 and "top 8" the
-top's at 943230d, both on the layouts that cde262c rebuilds; "own" are the
-project's scripts (make own-checks) on those layouts. runs/runs.rst lists
+top's at 943230d, both on the layouts that release 1.1 (cde262c) rebuilds.
+"eco 2" is the ECO'd top's sign-off run in the release 1.2 build of
+27df694 (runs/release-1.2.rst); "own" are the project's scripts (make
+own-checks, make own-checks-eco) on those layouts. runs/runs.rst lists
 every run with its commit.
 
-| target | bar | partition | top | run |
-|---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +80.3 / +176.6 / +205.4 ps | +41.4 / +151.9 / +211.6 ps | group 10, top 8 |
-| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.1 / +6.9 ps | +30.2 / +15.1 / +8.3 ps | group 10, top 8 |
-| shift mode, setup SS / hold FF | >= 0 | +169.8 / +10.1 ps | +595.9 / +10.6 ps | group 10, top 8 |
-| flat timing, both levels linked, setup SS / hold FF | >= 0 | +79.1 / +4.2 ps inside the partitions (hold in shift mode) | +32.5 / +8.6 ps | own |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | group 10, top 8 |
-| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 176.3 ps mean inside (SS) | 390.1 / 97.5 ps (SS), 228.1 / 72.9 ps (FF) | own |
-| rx_clk insertion from the pin / skew, worst lane | <= 350 / 80 ps | 190.3 / 48.8 ps (SS) | n/a | own |
-| Gray buses: spread / delay to first stage, worst | <= 250 / 600 ps | 15.5 / 194.0 ps (SS) | n/a | own |
-| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | group 10, top 8 |
-| outline | about 2.5:1 | n/a | 2.504:1 | top 8 |
-| utilization after routing | 58% / 52% | 56.8% | 44.5% (42.5% at placement) | own |
-| plain channels | <= 12 um | n/a | 11.88 um widest; 20 gaps hold logic | own |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | group 10, top 8 |
-| static IR drop | 0.5% / 2.0% | 0.221% | 1.505% (SRAMs' typical view: estimate) | group 10, top 8 |
-| power, workload at TT | plan 80-120 mW | 11.8 mW | 104.8 mW with the partitions (estimate) | group 10, top 8 |
-| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | group 10, top 8 |
-| scan chains shifted through | every chain | 12 of 12 | 60 of 60 | own |
-| SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | synthesis |
-| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | group 10, top 8 |
-| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | group 10, top 8 |
+| target | bar | partition | top, release 1.1 | ECO'd top, release 1.2 | run |
+|---|---|---|---|---|---|
+| setup slack, func, SS / TT / FF | >= 0 | +80.3 / +176.6 / +205.4 ps | +41.4 / +151.9 / +211.6 ps | +15.3 / +151.9 / +211.6 ps | group 10, top 8, eco 2 |
+| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.1 / +6.9 ps | +30.2 / +15.1 / +8.3 ps | +30.3 / +15.2 / +5.5 ps | group 10, top 8, eco 2 |
+| shift mode, setup SS / hold FF | >= 0 | +169.8 / +10.1 ps | +595.9 / +10.6 ps | +595.9 / +5.5 ps | group 10, top 8, eco 2 |
+| flat timing, both levels linked, setup SS / hold FF | >= 0 | +79.1 / +4.2 ps inside the partitions (hold in shift mode) | +32.5 / +8.6 ps | +9.3 / +6.8 ps; +4.0 ps inside the partitions | own |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | sdc check passes | group 10, top 8, eco 2 |
+| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 176.3 ps mean inside (SS) | 390.1 / 97.5 ps (SS), 228.1 / 72.9 ps (FF) | 393.5 / 100.0 ps (SS), 230.2 / 74.6 ps (FF) | own |
+| rx_clk insertion from the pin / skew, worst lane | <= 350 / 80 ps | 190.3 / 48.8 ps (SS) | n/a | n/a | own |
+| Gray buses: spread / delay to first stage, worst | <= 250 / 600 ps | 15.5 / 194.0 ps (SS) | n/a | n/a | own |
+| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | 46,924.8, unchanged | group 10, top 8, eco 2 |
+| outline | about 2.5:1 | n/a | 2.504:1 | 2.504:1 | top 8, eco 2 |
+| utilization after routing | 58% / 52% | 56.8% | 44.5% (42.5% at placement) | 44.7% | own |
+| plain channels | <= 12 um | n/a | 11.88 um widest; 20 gaps hold logic | 11.88 um widest | own |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | M1-M7; the ECO's nets M2-M5 | group 10, top 8, eco 2 |
+| static IR drop | 0.5% / 2.0% | 0.221% | 1.505% (SRAMs' typical view: estimate) | 1.505% (estimate) | group 10, top 8, eco 2 |
+| power, workload at TT | plan 80-120 mW | 11.8 mW | 104.8 mW with the partitions (estimate) | 104.9 mW (estimate) | group 10, top 8, eco 2 |
+| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | group 10, top 8, eco 2 |
+| scan chains shifted through | every chain | 12 of 12 | 60 of 60 | 60 of 60, longest 496 | own |
+| SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | 0% | synthesis |
+| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | 100.000 | group 10, top 8, eco 2 |
+| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | 93% / 100% | group 10, top 8, eco 2 |
+| ECO: cells added / moved, nets rerouted | goals 520 / 0 / 800 | n/a | n/a | 375 / 0 / 4,613 (missed, pending) | eco 2 |
 
 Placed cells, after the clock tree, hold and port buffers, taps and fill
 apart, against the plan:
@@ -70,7 +84,10 @@ outline and not adopted (doc/plan.rst, "Freeze").
 
 ## Open items and weaknesses
 
-signoff/pending is empty. Noticed and left as they are:
+signoff/pending holds one row: the ECO's own goal of at most 800 rerouted
+nets, which the ECO'd top misses with 4,613, because the detailed router
+also lays again the neighbours of the patch's nets (runs/eco-lanes-lost.rst).
+Noticed and left as they are:
 
 - Crosstalk delay and noise are analysed neither by the sign-off command
   nor by the flow. The top's noise repair is off (tools/hooks/setup.tcl),
@@ -104,15 +121,19 @@ signoff/pending is empty. Noticed and left as they are:
 ## Building and testing
 
 `bash .ci/run` is the test command. It runs the model tests, the sign-off
-command on the bench, coverage and mutants of both levels (beside the
-flow), synthesis of both levels, the partition's layout to GDS with its
+command on the bench, coverage and mutants of both levels and on the
+ECO's bench after its patches apply (beside the flow), synthesis of both
+levels, the partition's layout to GDS with its
 equivalence proof, the early constraint checks of both levels, the bench's
 reset runs from random starts, and the project's own floorplan, four-state,
 scan-shift and clock-report checks, the partition views' merge and the
 added-cell count, with their failure cases. `make signoff` rebuilds every
-level from this checkout, runs the sign-off command on each and then the
-own checks (`make own-checks`: floorplan targets on the routed layouts,
-four-state, scan shift, flat timing, clock report). `make bench` runs the
+level from this checkout, release 1.1's top and then the ECO'd top from it,
+runs the sign-off command on each and then the own checks (`make
+own-checks` and `make own-checks-eco`: floorplan targets on the routed
+layouts, four-state, scan shift, flat timing, clock report, and the routed
+ECO'd top's equivalence proof). `make final-eco` rebuilds only the ECO'd
+top from release 1.1's signed top. `make bench` runs the
 bench in Verilator, `make bench-long` its two long runs, `make cut-lines`
 the routing supply and demand across the top's strip, `make model` the
 Murphi protocol models (outside CI), and `make repair-cells` sorts the
@@ -140,9 +161,11 @@ gives their versions and the step each one runs.
 | rtl/ | SystemVerilog: common wrappers, the partition (group/) and the top |
 | views/ | the SRAM's behavioural model |
 | tb/ | the self-checking top-level testbench (twelve runs) |
+| eco/ | the ECO's patches to the frozen RTL and testbench (eco/lanes_lost/) |
+| designs/ | the partition's and the ECO's design files for sign-off |
 | model/, murphi/ | Python reference model, Murphi protocol models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish and ECO scripts; flow/ilkn_rx_eco/ is the lane-loss ECO on the signed top |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | scripts/ | own checks: floorplan targets, four-state reset, scan shift, flat timing, Gray buses and clock trees; the bump feed points; the merge of the partition's shift-mode scan arcs into its views; the hand-off manifest and clock report excerpt; the cells that the layout adds after synthesis; the nets across a cut of the strip and the worst paths of every clock |

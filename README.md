@@ -20,11 +20,12 @@ for `ilkn_lane_group` (run group 12) and `ilkn_rx` (top 10) and SIGNOFF
 OPEN for `ilkn_rx_eco` (eco 2): the ECO rerouted 4,613 nets against the
 800 that its plan set, because the detailed router also lays again the
 patch's neighbours (signoff/pending). The project's own checks pass on all
-three layouts, the ECO'd top's routed netlist is proved equal to the
+three layouts, and the ECO'd top's routed netlist is proved equal to the
 patched RTL. `signoff run --release` passed the partition and release
 1.1's top and failed the ECO'd top on that goal alone, since the release
-bars allow no open item (runs/release-1.2.rst). The frozen RTL, bench, constraints and flow still
-rebuild release 1.1 (cde262c, tag v1.1); release 1.0 was 313766c. The ECO's
+bars allow no open item (runs/release-1.2.rst). The frozen RTL, bench,
+constraints and flow still rebuild release 1.1 (cde262c, tag v1.1);
+release 1.0 was 313766c. The ECO's
 patches are in eco/lanes_lost/, its scripts in flow/ilkn_rx_eco/, its
 sign-off configuration is signoff/ilkn_rx_eco.toml and its record
 runs/eco-lanes-lost.rst.

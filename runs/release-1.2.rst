@@ -66,6 +66,10 @@ Gray buses and clock trees      38 of 38 at SS and FF on each. core_clk skew 97.
 equivalence, ECO'd top          the routed netlist proved equal to the patched RTL
 ==============================  ===========================================================
 
+CI (.ci/run, with the ECO's bench beside the others) passed on d23c60d, a
+records-only commit after 27df694, from a clean clone with an empty home
+folder in 10 minutes 24 seconds.
+
 Hand-off
 --------
 

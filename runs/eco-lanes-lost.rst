@@ -91,6 +91,15 @@ at FF in func and +4.0 ps inside the partitions in shift mode.
 Sign-off of the ECO'd top
 -------------------------
 
+Two trial runs came first, on development layouts. Trial 1 (the first
+leaf rule) failed equiv and rtl on the 24 read data flops (the term
+without the core reset, above), the clock slew limit on 12 pins of the far
+leaves, and frozen, whose except list named fillers that no change
+touched; the name was taken out. Trial 2 (leaves in reach) passed frozen,
+equiv and rtl; its bench failures were the locked bench's checks of
+ALIGN_STATUS, which the ECO's bench patch changes.
+
+
 ECO sign-off 1 (24d6d35, signoff/ilkn_rx_eco.toml, recorded): 28 checks
 passed, gatesim and goals failed.
 

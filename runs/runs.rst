@@ -67,7 +67,9 @@ top sign-off 8 (recorded)     943230d    routed, GDS      +41.4       0         
 group sign-off 11, release    cde262c    routed, GDS      +80.3       0          +6.9        0         0      4,268   SIGNOFF PASS; record 16/16; --release PASS
 top sign-off 9, release       cde262c    routed, GDS      +41.4       0          +8.3        0         0      4,174   SIGNOFF PASS; record 16/16; --release PASS
 ECO trial, nearest leaves     91ea8f6    routed, GDS      +10.1      0          +7.7        0         n/a    n/a     ECO paths; skew 110.3, clock slew
+ECO sign-off trial 1          91ea8f6    routed, GDS      +10.1      0          +7.7        0         0      n/a     FAIL: equiv, rtl, clock slew, frozen
 ECO trial, leaves in reach    91ea8f6+   routed, GDS      +23.6      0          +7.1        0         n/a    n/a     uncommitted step to 24d6d35; skew 101.2
+ECO sign-off trial 2          91ea8f6+   routed, GDS      +23.6      0          +7.1        0         0      n/a     frozen, equiv, rtl pass; locked bench
 ECO sign-off 1 (recorded)     24d6d35    routed, GDS      +15.3      0          +5.5        0         0      4,216   FAIL: gatesim (bench), goals
 group sign-off 12, release    27df694    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
 top sign-off 10, release      27df694    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS

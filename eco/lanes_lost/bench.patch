@@ -85,7 +85,45 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
      read_check(REG_LANES_ENABLED, {8'h0, enable_mask}, what);
      read_check(REG_LANES_UP, {8'h0, enable_mask}, what);
      for (int g = 0; g < GROUPS; g++) begin
-@@ -1953,7 +1970,7 @@
+@@ -862,9 +879,9 @@
+ 
+   // REGISTER PORT
+   task automatic test_registers();
+-    logic [11:0] unmapped [20] = '{12'h007, 12'h008, 12'h0FF, 12'h100, 12'h106, 12'h206, 12'h3FF, 12'h405,
+-                                   12'h40F, 12'h415, 12'h417, 12'h43D, 12'h440, 12'h4FF, 12'h705, 12'h7FF,
+-                                   12'h800, 12'h806, 12'hC00, 12'hFFF};
++    logic [11:0] unmapped [19] = '{12'h008, 12'h0FF, 12'h100, 12'h106, 12'h206, 12'h3FF, 12'h405, 12'h40F,
++                                   12'h415, 12'h417, 12'h43D, 12'h440, 12'h4FF, 12'h705, 12'h7FF, 12'h800,
++                                   12'h806, 12'hC00, 12'hFFF};
+     logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0001, 32'h8000_0000, 32'h0000_0000};
+     logic [31:0] mf_writes [10] = '{32'd128, 32'd8192, 32'd127, 32'd8193, 32'd0, 32'h3FFF, 32'd129, 32'd8191,
+                                     32'hFFFF_FFFF, 32'd2048};
+@@ -888,6 +905,7 @@
+     read_check(REG_ALIGN_ERRORS, 32'h0, "reset value");
+     read_check(REG_ALIGN_COUNT, 32'h0, "reset value");
+     read_check(REG_SCRATCH, 32'h0, "reset value");
++    read_check(REG_LANES_LOST, 32'h0, "reset value");
+     for (int g = 0; g < GROUPS; g++) begin
+       read_check(group_addr(g, GREG_LANE_ENABLE), 32'h3F, "reset value");
+       read_check(group_addr(g, GREG_MF_LENGTH), 32'd2048, "reset value");
+@@ -955,6 +973,16 @@
+       read_check(group_addr(g, GREG_DIAG_STATUS), 32'h0, "DIAG_STATUS after a write");
+     end
+ 
++    // LANES_LOST is write-1-to-clear
++    reg_write(REG_LANES_LOST, 32'hFFFF_FFFF);
++    read_check(REG_LANES_LOST, 32'h0, "LANES_LOST after writing 1 to every bit");
++    reg_write(REG_LANES_LOST, 32'hFF00_0000);
++    read_check(REG_LANES_LOST, 32'h0, "LANES_LOST after writing 1 to bits 31:24");
++    reg_write(REG_LANES_LOST, 32'h0);
++    read_check(REG_LANES_LOST, 32'h0, "LANES_LOST after a write of 0");
++    read_check(REG_SCRATCH, 32'h0, "SCRATCH after the LANES_LOST writes");
++    read_check(REG_ALIGN_STATUS, 32'h0, "ALIGN_STATUS after the LANES_LOST writes");
++
+     // Counters cleared by a write stay at zero
+     reg_write(REG_ALIGN_ERRORS, 32'hFFFF_FFFF);
+     reg_write(REG_ALIGN_COUNT, 32'h1234);
+@@ -1953,7 +1981,7 @@
      if (align_rises != rises)
        fail("aligned with one lane 40 blocks behind the others");
      read_check(REG_ALIGN_ERRORS, 32'h1, "hunting with one lane 40 blocks behind");
@@ -94,7 +132,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
  
      for (int lane = 0; lane < LANES; lane++)
        if (lane != late)
-@@ -2399,6 +2416,566 @@
+@@ -2399,6 +2427,566 @@
      check_align_count("functional mode after test mode");
    endtask
  
@@ -661,7 +699,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
    // RUNS OUTSIDE SIGN-OFF
    // Neither is a sign-off run, and both are run by hand
    // (make bench BENCH_RUNS=NAME).
-@@ -2514,7 +3091,21 @@
+@@ -2514,7 +3102,21 @@
      case (test_name)
        "workload_plus100": test_workload(100.0);
        "workload_minus100": test_workload(-100.0);
@@ -684,7 +722,7 @@ diff -ru a/tb/ilkn_rx_tb.sv b/tb/ilkn_rx_tb.sv
        "bit_order": test_bit_order();
        "errors": test_errors();
        "review": test_review();
-@@ -2524,6 +3115,9 @@
+@@ -2524,6 +3126,9 @@
        "mf_length": test_mf_length();
        "overflow": test_overflow();
        "test_mode": test_test_mode();

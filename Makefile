@@ -117,6 +117,25 @@ test-merge-views:
 	grep -q 'pin scan_out\[0\] has no timing group in the shift view' $(BUILD)/checks/views/no_arc.out
 	test ! -e $(BUILD)/checks/views/no_arc.lib
 
+# The held ECO route's wiring is spliced into the patched DEF. A routed net
+# must take its new wiring and via along, a held net must keep the base's
+# wiring, and a routed net whose connections differ must stop the splice.
+SPLICE_CASES := tests/cases/splice
+.PHONY: test-def-splice
+test-def-splice:
+	@mkdir -p $(BUILD)/checks/splice
+	python3 scripts/def_splice.py $(SPLICE_CASES)/base.def $(SPLICE_CASES)/routed.def \
+	  $(BUILD)/checks/splice/spliced.def --changed $(BUILD)/checks/splice/changed.txt
+	test "$$(cat $(BUILD)/checks/splice/changed.txt)" = b
+	grep -q 'ROUTED M2 ( 3000 1100 ) ( 5000 \* ) via_b' $(BUILD)/checks/splice/spliced.def
+	grep -q 'ROUTED M4 ( 5000 1200 ) ( 1000 \* )' $(BUILD)/checks/splice/spliced.def
+	grep -q '^VIAS 2 ;' $(BUILD)/checks/splice/spliced.def
+	rm -f $(BUILD)/checks/splice/bad.def
+	! python3 scripts/def_splice.py $(SPLICE_CASES)/base.def $(SPLICE_CASES)/routed_other_pins.def \
+	  $(BUILD)/checks/splice/bad.def > $(BUILD)/checks/splice/bad.out 2>&1
+	grep -q 'net b has other connections' $(BUILD)/checks/splice/bad.out
+	test ! -e $(BUILD)/checks/splice/bad.def
+
 # ADDED CELLS
 # Buffers, inverters and delay cells of the routed top that synthesis did not
 # make, by stage, reason and net class, and the estimated against the
@@ -187,7 +206,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views \
-	  test-repair-cells bench-random-start
+	  test-repair-cells test-def-splice bench-random-start
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the

@@ -100,12 +100,16 @@ sources.VSS = [["M9", 32.4, 34.0], ["M9", 32.4, 40.0], ["M9", 32.4, 46.0], ["M9"
 # ECO
 # The ECO'd top starts from the signed top layout of release 1.1, which the
 # rules of flow/ilkn_rx rebuild. The 25 new flops are new sinks of the
-# core_clk tree.
+# core_clk tree. The patch's nets are routed on M2 to M5 with the clock nets
+# held, the core_clk trunk among them; neighbours that the router had to
+# move may cross M6 and M7 as before, so the layers kept whole are those of
+# the grid's top straps.
 [frozen]
 start = "build/ilkn_rx/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_top_registers.lanes_lost*", "u_top_registers.align_lost*"]
-reason = "the lane-loss ECO adds the LANES_LOST and ALIGN_LOST flops as new sinks of existing core_clk leaves"
+reason = "the lane-loss ECO adds the LANES_LOST and ALIGN_LOST flops as new sinks of existing core_clk leaves; its routing leaves the grid's M8 and M9 straps and their vias as they were"
 
 # The bounds come from the ECO's placement stage, before sign-off (doc/plan.rst,
 # "Lane-loss ECO"): 210 cells of the netlist patch (25 flops, 124 cone cells,

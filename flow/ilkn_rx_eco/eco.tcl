@@ -5,6 +5,13 @@ set eco_leaf_reach 25.0              ;# um from a new flop to its leaf driver
 set eco_leaf_extra 2                 ;# sinks over the cluster size where no leaf in reach has room
 set eco_leaf_window 20.0             ;# ps between a new flop's leaf and its anchor's leaf at SS
 set eco_max_layer M5                 ;# top signal layer of the patch's nets
+set eco_hold_target 15.0             ;# ps of hold at the fast corner that a new scan input has at placement
+set eco_repair_derate 1.18           ;# late derate on the patch's cells and nets during setup repair
+set eco_sdc_derate 1.05              ;# the constraints' own late derate, which they get back after it
+set eco_slew_margin 40               ;# percent of the slew limit that the patch's nets keep at placement
+set eco_cap_margin 25                ;# percent of the capacitance limit
+set eco_critical_setup 60.0          ;# ps: nets of standing paths under this setup slack at SS are held
+set eco_critical_hold 15.0           ;# ps: and those under this hold slack at FF
 
 # Repair may size and buffer the new cells only. It moves no cell, rebuilds
 # no logic and leaves the clock tree as it is.
@@ -252,6 +259,48 @@ proc eco_anchor {inst anchors} {
   return NULL
 }
 
+# A cell whose output reaches one register alone, through new cells,
+# belongs to that register's cone and starts beside it: a new register, or
+# a standing one whose input the patch redirected (the read term's OR
+# gates). The mean of its pins would leave it between the register and
+# inputs that arrive early, such as the register port's decode, and put a
+# long wire on the late path (the lane enables from the partitions, the
+# standing read cone).
+proc eco_own_register {inst} {
+  set flops {}
+  set seen [list $inst]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue cell]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set next [$load getInst]
+        if {[lsearch -exact $::eco_new_flops $next] >= 0
+            || [dict exists $::eco_redirected "[$next getName]/[[$load getMTerm] getName]"]} {
+          dict set flops $next 1
+        } elseif {[lsearch -exact $::eco_new_cells $next] >= 0} {
+          if {[lsearch -exact $seen $next] < 0} {
+            lappend seen $next
+            lappend queue $next
+          }
+        } else {
+          return NULL
+        }
+      }
+    }
+  }
+  if {[dict size $flops] == 1} {
+    return [lindex [dict keys $flops] 0]
+  }
+  return NULL
+}
+
 proc eco_initial_places {anchors} {
   array unset ::eco_point
   set pending {}
@@ -263,6 +312,22 @@ proc eco_initial_places {anchors} {
       lappend pending $inst
     }
   }
+  set shared {}
+  set own 0
+  foreach inst $pending {
+    set flop [eco_own_register $inst]
+    if {$flop ne "NULL" && [lsearch -exact $::eco_new_cells $flop] < 0} {
+      set ::eco_point($inst) [eco_pin_point [$flop findITerm CLK]]
+      incr own
+    } elseif {$flop ne "NULL" && [info exists ::eco_point($flop)]} {
+      set ::eco_point($inst) $::eco_point($flop)
+      incr own
+    } else {
+      lappend shared $inst
+    }
+  }
+  puts "eco: $own cells start beside the one register they feed"
+  set pending $shared
   for {set round 0} {$round < 20 && [llength $pending] > 0} {incr round} {
     set left {}
     foreach inst $pending {
@@ -347,15 +412,20 @@ proc eco_legalize {start_cells} {
     expr {[dict exists $start_cells [$inst getName]] ? [continue] : $inst}
   }]
   set distance 0.0
+  set farthest none
   foreach inst $::eco_new_cells {
     if {![info exists ::eco_point($inst)]} {
       continue
     }
     lassign [$inst getLocation] x y
     lassign $::eco_point($inst) x0 y0
-    set distance [expr {max($distance, (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]))}]
+    set step [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+    if {$step > $distance} {
+      set distance $step
+      set farthest [$inst getName]
+    }
   }
-  puts [format "eco: %d new cells legalized, farthest %.1f um from its start" [llength $::eco_new_cells] $distance]
+  puts [format "eco: %d new cells legalized, farthest %.1f um from its start (%s)" [llength $::eco_new_cells] $distance $farthest]
 }
 
 # CLOCK
@@ -366,9 +436,20 @@ proc eco_legalize {start_cells} {
 # since its paths start where that register's do. The reach keeps the
 # added wire short, which would otherwise slow the leaf's edges and its
 # other sinks. Where every leaf in reach is full, one may take up to two
-# sinks over the cluster size. The latest leaf is left out, so that the
+# sinks over the cluster size. Leaves that clock a register of a standing
+# path with little setup slack are spared while another leaf serves, since
+# the added load delays that path's clock. The latest leaf is left out, so that the
 # added load cannot move the late end of the core_clk skew.
 proc eco_clock_leaves {scene} {
+  set critical {}
+  foreach path [find_timing_paths -scenes $scene -path_delay max -slack_max $::eco_critical_setup \
+      -group_path_count 20000 -endpoint_path_count 1] {
+    foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {![get_property $end is_port]} {
+        dict set critical [plain_name [get_full_name [get_cells -of_objects $end]]] 1
+      }
+    }
+  }
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -393,20 +474,28 @@ proc eco_clock_leaves {scene} {
     }
     lassign [eco_pin_point $driver] x y
     set sinks [expr {[llength [$net getITerms]] - 1}]
-    dict set leaves [$net getName] [list $net $x $y $sinks $arrival]
+    set close 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $critical [plain_name [[$iterm getInst] getName]]]} {
+        set close 1
+        break
+      }
+    }
+    dict set leaves [$net getName] [list $net $x $y $sinks $arrival $close]
   }
   set leaves [dict filter $leaves script {name record} {expr {$record ne "skip"}}]
   set times [lsort -real [lmap record [dict values $leaves] {lindex $record 4}]]
   set ::eco_latest_leaf [lindex $times end]
-  puts [format "eco: %d core_clk leaves, arrival %.1f to %.1f ps at %s" \
-    [llength $times] [lindex $times 0] [lindex $times end] $scene]
+  set close [llength [dict keys [dict filter $leaves script {name record} {lindex $record 5}]]]
+  puts [format "eco: %d core_clk leaves, arrival %.1f to %.1f ps at %s, %d of them clock registers of standing paths under %.0f ps" \
+    [llength $times] [lindex $times 0] [lindex $times end] $scene $close $::eco_critical_setup]
   return $leaves
 }
 
 proc eco_connect_clocks {leaves anchors} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set report [open $::layout_dir/reports/eco_clock_leaves.txt w]
-  puts $report "# flop leaf sinks_before distance_um leaf_arrival_ps anchor_arrival_ps"
+  puts $report "# flop leaf sinks_before distance_um leaf_arrival_ps anchor_arrival_ps clocks_close_path"
   foreach flop $::eco_new_flops {
     lassign $::eco_point($flop) x y
     set anchor [eco_anchor $flop $anchors]
@@ -420,11 +509,12 @@ proc eco_connect_clocks {leaves anchors} {
     set target [lindex [dict get $leaves $anchor_leaf] 4]
     set best {}
     set best_distance {}
-    foreach limit [list $::clock_cluster_size [expr {$::clock_cluster_size + $::eco_leaf_extra}]] {
+    foreach {limit spare_close} [list $::clock_cluster_size 1 [expr {$::clock_cluster_size + $::eco_leaf_extra}] 1 \
+        $::clock_cluster_size 0 [expr {$::clock_cluster_size + $::eco_leaf_extra}] 0] {
       dict for {name record} $leaves {
-        lassign $record net leaf_x leaf_y sinks arrival
+        lassign $record net leaf_x leaf_y sinks arrival close
         if {$sinks >= $limit || abs($arrival - $target) > $::eco_leaf_window
-            || $arrival > $::eco_latest_leaf - $::eco_leaf_margin} {
+            || $arrival > $::eco_latest_leaf - $::eco_leaf_margin || $close && $spare_close} {
           continue
         }
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
@@ -440,11 +530,12 @@ proc eco_connect_clocks {leaves anchors} {
     if {$best eq {}} {
       error "eco: no core_clk leaf with room for [$flop getName]"
     }
-    lassign [dict get $leaves $best] net leaf_x leaf_y sinks arrival
+    lassign [dict get $leaves $best] net leaf_x leaf_y sinks arrival close
     [eco_iterm $flop CLK] connect $net
     eco_touch $net
-    dict set leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}] $arrival]
-    puts $report [format "%s %s %d %.1f %.1f %.1f" [plain_name [$flop getName]] $best $sinks $best_distance $arrival $target]
+    dict set leaves $best [list $net $leaf_x $leaf_y [expr {$sinks + 1}] $arrival $close]
+    puts $report [format "%s %s %d %.1f %.1f %.1f %d" [plain_name [$flop getName]] $best $sinks $best_distance \
+      $arrival $target $close]
   }
   close $report
 }
@@ -542,9 +633,57 @@ proc eco_insert_scan {old_file new_file} {
   puts "eco: chain lengths [lmap names [dict values $chains] {llength $names}]"
 }
 
+# CRITICAL NETS
+# The nets of standing paths with little slack on the signed wires are held
+# in the held route whatever their layers, so that moving a neighbour never
+# slows a path that was close already (the aligner's decision paths above
+# all).
+proc eco_write_critical_nets {file} {
+  set nets {}
+  foreach {scene delay limit} [list slow_func max $::eco_critical_setup fast_func min $::eco_critical_hold \
+      fast_shift min $::eco_critical_hold] {
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max $limit \
+        -group_path_count 20000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set nets [plain_name [get_full_name $net]] 1
+        }
+      }
+    }
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join [dict keys $nets] \n]
+  close $stream
+  puts "eco: [dict size $nets] nets on standing paths under $::eco_critical_setup ps of setup or\
+    $::eco_critical_hold ps of hold -> $file"
+}
+
 # ROUTING
-# Every net whose pins changed loses its wires, so that the incremental
-# global route and the detailed router lay it again.
+# Every net whose pins changed is routed again. A signed net that only
+# gained pins (a tapped input, a clock leaf with a new flop) keeps its
+# wiring, which the router completes; one that lost a pin loses its wires.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_record_pins {} {
+  array unset ::eco_start_pins
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      set ::eco_start_pins([$net getName]) [eco_net_pins $net]
+    }
+  }
+}
+
 proc eco_destroy_touched_wires {} {
   set block [ord::get_db_block]
   set nets [dict keys $::eco_touched]
@@ -557,17 +696,51 @@ proc eco_destroy_touched_wires {} {
     }
   }
   set destroyed 0
+  set kept 0
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set gained_only 0
+    if {[info exists ::eco_start_pins($name)]} {
+      set now [eco_net_pins $net]
+      set gained_only 1
+      foreach pin $::eco_start_pins($name) {
+        if {[lsearch -sorted -exact $now $pin] < 0} {
+          set gained_only 0
+          break
+        }
+      }
+    }
+    if {$gained_only} {
+      incr kept
+    } else {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
+  # Nets whose wiring the session dropped on its own, with their pins
+  # unchanged, are routed with the patch's.
+  set listed [lsort -unique $nets]
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2
+        || [lsearch -sorted -exact $listed [$net getName]] >= 0} {
+      continue
+    }
+    lappend unwired [$net getName]
+  }
+  if {[llength $unwired] > 0} {
+    puts "eco: [llength $unwired] signed nets without wires join the route list: [lrange $unwired 0 9]"
+    lappend nets {*}$unwired
+  }
   set file [open $::layout_dir/reports/eco_nets.txt w]
   puts $file [join [lsort -unique $nets] \n]
   close $file
-  puts "eco: [llength [lsort -unique $nets]] nets to route, wires of $destroyed signed nets removed"
+  puts "eco: [llength [lsort -unique $nets]] nets to route, wires of $destroyed signed nets removed,\
+    $kept signed nets that only gained pins keep theirs"
 }
 
 # REPORTS
@@ -612,10 +785,17 @@ proc report_eco_paths {stage} {
 }
 
 # REPAIR
-# Standing cells are marked dont-touch for the round, so repair can only
-# resize new cells and add buffers, and legalization checks that none of
-# them changed. Hold is repaired to no margin, which
-# leaves every standing end, all of which meet hold, as it is.
+# Standing cells, and every standing net that no new cell touches, are
+# marked dont-touch for the round, so repair can only resize new cells and
+# buffer their nets, and legalization checks that no standing cell changed.
+# The held route lays the patch's nets on M2 to M5 round held wiring, where
+# they came out up to 80 ps slower than at global route and broke the slew
+# limit on two nets. Slew and capacitance are therefore repaired with a
+# margin, and setup with the new cells and their nets made slower by a
+# derate, which gives the patch's paths alone a margin: a setup margin would
+# also count the standing paths, which repair may not touch. Hold is
+# repaired to no margin, which leaves every standing end, all of which meet
+# hold, as it is.
 proc eco_repair {start_cells} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -623,17 +803,79 @@ proc eco_repair {start_cells} {
       $inst setDoNotTouch 1
     }
   }
-  repair_design
+  set open {}
+  foreach inst $::eco_new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set open [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  set slow_cells [get_cells [lmap inst $::eco_new_cells {$inst getName}]]
+  set slow_nets [get_nets [dict keys $open]]
+  set_timing_derate -late -cell_delay $::eco_repair_derate $slow_cells
+  set_timing_derate -late -net_delay $::eco_repair_derate $slow_nets
   repair_timing -setup -setup_margin $::setup_margin {*}$::eco_repair_options
+  set_timing_derate -late -cell_delay $::eco_sdc_derate $slow_cells
+  set_timing_derate -late -net_delay $::eco_sdc_derate $slow_nets
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin 0 {*}$::eco_repair_options
   set_dont_use $::hold_cells
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 0
     }
   }
   eco_legalize $start_cells
+}
+
+# HOLD PADS
+# The new flops hang on leaves up to the window later than the registers
+# beside them, so a scan input fed straight from the chain's previous
+# register meets hold by only a few ps at the fast corner, and routing takes
+# another 2 to 3 ps. Each such input gets a delay cell of its own when it
+# misses the target at placement. Shift paths have over 8 ns of setup; data
+# inputs are left to hold repair, since a pad there costs setup.
+proc eco_hold_pads {start_cells target} {
+  set pads 0
+  foreach flop $::eco_new_flops {
+    foreach pin {SI} {
+      set name [$flop getName]/$pin
+      set worst {}
+      foreach scene [scene_names] {
+        if {![string match fast_* $scene]} {
+          continue
+        }
+        foreach path [find_timing_paths -scenes $scene -path_delay min -to [get_pins $name] -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst ne {} && $worst < $target} {
+        insert_buffer -buffer_cell $::hold_pad_cell -load_pins [list [get_pins $name]] \
+          -buffer_name eco_hold_pad -net_name eco_hold_pad_net
+        puts [format "eco: hold pad on %s (%.1f ps)" [plain_name $name] $worst]
+        incr pads
+      }
+    }
+  }
+  if {$pads > 0} {
+    eco_legalize $start_cells
+  }
+  return $pads
 }
 
 # RECORD

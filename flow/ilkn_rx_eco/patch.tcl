@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_scenes eco_start
 set start_cells [eco_cell_records]
+eco_record_pins
 set leaves [eco_clock_leaves slow_func]
+eco_write_critical_nets $layout_dir/reports/held_critical.txt
 
 remove_fillers
 global_route -start_incremental
@@ -59,35 +61,28 @@ report_eco_paths 1_patch_raw
 # Standing cells are kept as they are, so only new cells are resized and
 # only new buffers are added.
 eco_repair $start_cells
+estimate_parasitics -placement
+eco_hold_pads $start_cells $eco_hold_target
 check_placement -verbose
 estimate_parasitics -placement
 report_eco_paths 1_patch
 report_scenes 1_patch
 eco_write_record $layout_dir/eco_cells.txt
+
+# ROUTE LIST
+# Every net whose pins changed loses its wires. The patched database keeps
+# the signed wiring of all others, for the held route.
+eco_destroy_touched_wires
+global_connect
 save_stage 1_patch
 
 # GLOBAL ROUTE
-# The nets of the patch stay below the core_clk trunk, which runs on M6 and
-# M7 along the partitions' north edge beside the new cells. Wires laid next
-# to it there raised its capacitance by a tenth and moved the partitions'
-# clock by 4 to 5 ps.
+# An incremental global route of the patch's nets, to judge timing before
+# they are routed in detail. The nets stay below the core_clk trunk, which
+# runs on M6 and M7 along the partitions' north edge beside the new cells.
 set_routing_layers -signal $min_routing_layer-$eco_max_layer -clock $clock_layers
-eco_destroy_touched_wires
-global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_eco_paths 2_grt
 report_scenes 2_grt
 save_stage 2_grt
-if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "grt"} {
-  exit
-}
-
-# DETAILED ROUTE
-set_thread_count $route_threads
-detailed_route -output_drc $layout_dir/reports/3_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-set_thread_count $threads
-save_stage 3_route
-write_cell_changes [dict map {name record} $start_cells {lindex $record 0}] [cell_masters] \
-  $layout_dir/reports/3_route_changes.txt

@@ -54,27 +54,45 @@ $(ECO_LAYOUT)/stamps/patch.sha: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chain
     $(ECO_STAGE_SCRIPTS) top-stamp-check
 	$(top_stamp)
 
-$(ECO_LAYOUT)/stamps/finish.sha: $(ECO_LAYOUT)/stamps/patch.sha $(ECO_FLOW)/repair.tcl $(ECO_FLOW)/finish.tcl \
+$(ECO_LAYOUT)/stamps/held.sha: $(ECO_LAYOUT)/stamps/patch.sha $(ECO_FLOW)/held_route.tcl $(ECO_FLOW)/held_route.sh \
     top-stamp-check
 	$(top_stamp)
 
-# Patch, placement, incremental global route and detailed route run in one
-# session, because the incremental router follows the edits of the session
-# that started it. 1_patch and 2_grt are saved on the way.
-$(ECO_LAYOUT)/3_route.odb: $(ECO_LAYOUT)/stamps/patch.sha
+$(ECO_LAYOUT)/stamps/finish.sha: $(ECO_LAYOUT)/stamps/held.sha $(ECO_FLOW)/repair.tcl $(ECO_FLOW)/finish.tcl \
+    top-stamp-check
+	$(top_stamp)
+
+# Patch, placement, repair and an incremental global route, to judge the
+# patch before routing, run in one session. The patched database keeps the
+# signed wiring of every net whose pins did not change.
+$(ECO_LAYOUT)/2_grt.odb: $(ECO_LAYOUT)/stamps/patch.sha
 	@mkdir -p $(ECO_LAYOUT)/logs
 	set -o pipefail; $(ECO_ENV) $(PNR) -exit $(ECO_FLOW)/patch.tcl \
+	  2>&1 | tee $(ECO_LAYOUT)/logs/2_grt.log || { rm -f $@; exit 1; }
+
+$(ECO_LAYOUT)/1_patch.def $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/reports/eco_nets.txt: $(ECO_LAYOUT)/2_grt.odb
+
+# HELD ROUTE
+# The patch's nets are routed in scratch sessions read from the patched
+# DEF, with the wiring of clock nets and of nets on the upper layers held,
+# and their wiring is spliced into the patched DEF, from which the routed
+# database is read.
+ECO_HELD_ATTEMPTS := 8
+
+$(ECO_LAYOUT)/3_held.def: $(ECO_LAYOUT)/stamps/held.sha $(ECO_LAYOUT)/2_grt.odb
+	set -o pipefail; $(ECO_ENV) PNR=$(PNR) FLOW_DIR=$(ECO_FLOW) HELD_ATTEMPTS=$(ECO_HELD_ATTEMPTS) \
+	  IN_DEF=$(ECO_LAYOUT)/1_patch.def ROUTE_NETS=$(ECO_LAYOUT)/reports/eco_nets.txt \
+	  CRITICAL_NETS=$(ECO_LAYOUT)/reports/held_critical.txt OUT_DEF=$@ \
+	  $(ECO_FLOW)/held_route.sh 2>&1 | tee $(ECO_LAYOUT)/logs/3_held.log || { rm -f $@; exit 1; }
+
+# The splice and the read are quick and are redone whenever their scripts
+# are newer.
+$(ECO_LAYOUT)/3_route.def: $(ECO_LAYOUT)/3_held.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(ECO_LAYOUT)/1_patch.def $< $@ --changed $(ECO_LAYOUT)/reports/3_route_nets.txt
+
+$(ECO_LAYOUT)/3_route.odb: $(ECO_LAYOUT)/3_route.def $(ECO_FLOW)/load_def.tcl
+	set -o pipefail; $(ECO_ENV) DEF_FILE=$< $(PNR) -exit $(ECO_FLOW)/load_def.tcl \
 	  2>&1 | tee $(ECO_LAYOUT)/logs/3_route.log || { rm -f $@; exit 1; }
-
-$(ECO_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/3_route.odb
-
-# The same session stopped after global routing, to judge the patch
-# before the detailed router runs.
-.PHONY: eco-grt
-eco-grt: $(ECO_LAYOUT)/stamps/patch.sha
-	@mkdir -p $(ECO_LAYOUT)/logs
-	set -o pipefail; $(ECO_ENV) ECO_STOP_AFTER=grt $(PNR) -exit $(ECO_FLOW)/patch.tcl \
-	  2>&1 | tee $(ECO_LAYOUT)/logs/2_grt.log
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/3_route.odb $(ECO_LAYOUT)/stamps/finish.sha
 	set -o pipefail; $(ECO_ENV) $(PNR) -exit $(ECO_FLOW)/finish.tcl \
@@ -90,7 +108,25 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(TOP_GROUP_GDS) $(TOP_GROUP_LE
 	  -rd blocks="$(TOP_GROUP_GDS)" -rd empty='fake.*' \
 	  > $(ECO_LAYOUT)/logs/final_gds.log 2>&1 || { cat $(ECO_LAYOUT)/logs/final_gds.log; rm -f $@; exit 1; }
 
-.PHONY: eco-patch eco-route final-eco
+.PHONY: eco-patch eco-grt eco-route final-eco
 eco-patch: $(ECO_PATCH_TCL)
+eco-grt: $(ECO_LAYOUT)/2_grt.odb
 eco-route: $(ECO_LAYOUT)/3_route.odb
 final-eco: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds
+
+# STANDING PATHS
+# The worst paths that the patch does not touch, on the signed top and on
+# the ECO'd top, each timed on its own extracted wires.
+ECO_STANDING = $(ECO_ENV) STANDING_DB=$(1) STANDING_RECORD=$(2) STANDING_REPORT=$(3) \
+  $(PNR) -exit $(ECO_FLOW)/standing.tcl > $(3:.rpt=.log) 2>&1 || { tail -5 $(3:.rpt=.log); exit 1; }
+
+$(ECO_LAYOUT)/reports/standing_start.rpt: $(TOP_LAYOUT)/final.odb $(ECO_FLOW)/standing.tcl
+	@mkdir -p $(@D)
+	$(call ECO_STANDING,$<,,$@)
+
+$(ECO_LAYOUT)/reports/standing_final.rpt: $(ECO_LAYOUT)/final.odb $(ECO_FLOW)/standing.tcl
+	$(call ECO_STANDING,$<,$(ECO_LAYOUT)/eco_cells.txt,$@)
+
+.PHONY: eco-standing
+eco-standing: $(ECO_LAYOUT)/reports/standing_start.rpt $(ECO_LAYOUT)/reports/standing_final.rpt
+	cat $^

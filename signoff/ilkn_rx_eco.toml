@@ -100,10 +100,10 @@ sources.VSS = [["M9", 32.4, 34.0], ["M9", 32.4, 40.0], ["M9", 32.4, 46.0], ["M9"
 # ECO
 # The ECO'd top starts from the signed top layout of release 1.1, which the
 # rules of flow/ilkn_rx rebuild. The 25 new flops are new sinks of the
-# core_clk tree. The patch's nets are routed on M2 to M5 with the clock nets
-# held, the core_clk trunk among them; neighbours that the router had to
-# move may cross M6 and M7 as before, so the layers kept whole are those of
-# the grid's top straps.
+# core_clk tree. The patch's nets are routed with the clock nets held, the
+# core_clk trunk among them, and kept off the tracks beside the trunk; they
+# and the neighbours that the router had to move may use M6 and M7 as
+# before, so the layers kept whole are those of the grid's top straps.
 [frozen]
 start = "build/ilkn_rx/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -4,7 +4,7 @@ set eco_leaf_margin 1.0              ;# ps below the latest core_clk leaf at SS
 set eco_leaf_reach 25.0              ;# um from a new flop to its leaf driver
 set eco_leaf_extra 2                 ;# sinks over the cluster size where no leaf in reach has room
 set eco_leaf_window 20.0             ;# ps between a new flop's leaf and its anchor's leaf at SS
-set eco_max_layer M5                 ;# top signal layer of the patch's nets
+set eco_max_layer M5                 ;# nets wholly below it are free in the held route, the others held
 set eco_hold_target 15.0             ;# ps of hold at the fast corner that a new scan input has at placement
 set eco_repair_derate 1.18           ;# late derate on the patch's cells and nets during setup repair
 set eco_sdc_derate 1.05              ;# the constraints' own late derate, which they get back after it
@@ -788,9 +788,9 @@ proc report_eco_paths {stage} {
 # Standing cells, and every standing net that no new cell touches, are
 # marked dont-touch for the round, so repair can only resize new cells and
 # buffer their nets, and legalization checks that no standing cell changed.
-# The held route lays the patch's nets on M2 to M5 round held wiring, where
-# they came out up to 80 ps slower than at global route and broke the slew
-# limit on two nets. Slew and capacitance are therefore repaired with a
+# The held route lays the patch's nets round held wiring, where they came
+# out up to 80 ps slower than at global route and broke the slew limit on
+# two nets. Slew and capacitance are therefore repaired with a
 # margin, and setup with the new cells and their nets made slower by a
 # derate, which gives the patch's paths alone a margin: a setup margin would
 # also count the standing paths, which repair may not touch. Hold is

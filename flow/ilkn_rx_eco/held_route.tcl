@@ -29,6 +29,8 @@ set critical [read_names $::env(CRITICAL_NETS)]
 # keeps its wiring as regular wire, which the router may then move aside.
 # The reach grows by its step each time the same pin is reported again,
 # and from the third report on it takes in V2 and M3 too.
+set trunk_pattern core_trunk*          ;# the core_clk trunk to the partitions and its branches
+set trunk_keepout_layers {M6 M7}
 set access_layers {M1 V1 M2}
 set access_layers_wide {M1 V1 M2 V2 M3}
 set access_reach_x 45                ;# dbu beside a shut pin, about one M2 line end
@@ -244,26 +246,58 @@ puts "held route: $held nets held ($shapes shapes), [dict size $route] nets to r
   and $violation_boxes violations"
 
 # ROUTE
-# The new wiring stays on the patch's layers. The held wiring is on the
-# global router's grid as blockages, so its layers get no further
-# adjustment. The global route lays every regular net anew and finds
-# overflow where the free nets' own wires already fit, so it is accepted:
-# the detailed router keeps those wires and uses the guides only for the
-# nets it routes. An attempt that leaves violations ends here, and the
-# next one frees the held nets that met them.
-set_routing_layers -signal $min_routing_layer-$eco_max_layer -clock $min_routing_layer-$eco_max_layer
-# Nets without wire, and the free nets that lie wholly on M2 to M5, are
-# kept there, so that only freed nets with upper wiring may reach M6.
+# The held wiring is on the global router's grid as blockages, so its
+# layers get no further adjustment. The global route lays every regular net
+# anew and finds overflow where the free nets' own wires already fit, so it
+# is accepted: the detailed router keeps those wires and uses the guides
+# only for the nets it routes. The free nets that lie wholly on M2 to M5
+# are kept there. The patch's own nets may use M6 and M7 as well: one from
+# the register port to the lane registers crosses 200 um, and on M2 to M5
+# round held wiring it came out 100 ps late. An attempt that leaves
+# violations ends here, and the next one frees the held nets that met them.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set kept {}
-dict for {name reason} $route {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ([$net getWire] eq "NULL" || [dict exists $released $name]
-      && [dict get $released $name] eq "lower")} {
+dict for {name reason} $released {
+  if {$reason eq "lower"} {
     lappend kept $name
   }
 }
 set_net_routing -layers $min_routing_layer-$eco_max_layer [get_nets $kept]
-puts "held route: [llength $kept] nets kept to $min_routing_layer-$eco_max_layer"
+puts "held route: [llength $kept] free nets kept to $min_routing_layer-$eco_max_layer"
+
+# TRUNK KEEP-OUT
+# No new wire may run on the tracks beside the core_clk trunk to the
+# partitions: wires laid there in release 1.2 raised its capacitance by
+# 2.3 fF and made the partitions' clock late. The blockages exist in the
+# scratch design alone.
+set keepouts 0
+foreach net [$block getNets] {
+  if {![string match $trunk_pattern [$net getName]] || ![$net isSpecial]} {
+    continue
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[lsearch -exact $trunk_keepout_layers [$layer getName]] < 0} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $pitch}] \
+          [$box xMax] [expr {[$box yMax] + $pitch}]
+      } else {
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] \
+          [expr {[$box xMax] + $pitch}] [$box yMax]
+      }
+      incr keepouts
+    }
+  }
+}
+puts "held route: $keepouts keep-outs beside the core_clk trunk"
+
 global_route -allow_congestion -congestion_report_file $::env(DRC_REPORT).congestion
 set_thread_count $route_threads
 detailed_route -output_drc $::env(DRC_REPORT) -no_timing -bridge_antennas \

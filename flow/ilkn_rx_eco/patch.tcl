@@ -78,9 +78,8 @@ save_stage 1_patch
 
 # GLOBAL ROUTE
 # An incremental global route of the patch's nets, to judge timing before
-# they are routed in detail. The nets stay below the core_clk trunk, which
-# runs on M6 and M7 along the partitions' north edge beside the new cells.
-set_routing_layers -signal $min_routing_layer-$eco_max_layer -clock $clock_layers
+# they are routed in detail.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_eco_paths 2_grt

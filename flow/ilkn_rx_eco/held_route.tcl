@@ -268,35 +268,90 @@ puts "held route: [llength $kept] free nets kept to $min_routing_layer-$eco_max_
 # TRUNK KEEP-OUT
 # No new wire may run on the tracks beside the core_clk trunk to the
 # partitions: wires laid there in release 1.2 raised its capacitance by
-# 2.3 fF and made the partitions' clock late. The blockages exist in the
-# scratch design alone.
-set keepouts 0
-foreach net [$block getNets] {
-  if {![string match $trunk_pattern [$net getName]] || ![$net isSpecial]} {
-    continue
-  }
-  foreach special [$net getSWires] {
-    foreach box [$special getWires] {
-      if {[$box isVia]} {
-        continue
+# 2.3 fF and made the partitions' clock late. Each free stretch of track on
+# either side of a trunk segment on M6 or M7 gets a blockage; a stretch
+# that a held wire already uses needs none and would clash with it. The
+# blockages exist in the scratch design alone.
+proc held_boxes_on {layer_name} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {[lsearch -exact $layers $layer_name] >= 0} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
-      set layer [$box getTechLayer]
-      if {[lsearch -exact $trunk_keepout_layers [$layer getName]] < 0} {
-        continue
-      }
-      set pitch [$layer getPitch]
-      if {[$layer getDirection] eq "HORIZONTAL"} {
-        odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $pitch}] \
-          [$box xMax] [expr {[$box yMax] + $pitch}]
-      } else {
-        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $pitch}] [$box yMin] \
-          [expr {[$box xMax] + $pitch}] [$box yMax]
-      }
-      incr keepouts
     }
   }
+  return $boxes
 }
-puts "held route: $keepouts keep-outs beside the core_clk trunk"
+
+set keepouts 0
+set occupied 0
+foreach layer_name $trunk_keepout_layers {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set pitch [$layer getPitch]
+  set width [$layer getWidth]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set bands {}
+  foreach net [$block getNets] {
+    if {![string match $trunk_pattern [$net getName]] || ![$net isSpecial]} {
+      continue
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$horizontal} {
+          set middle [expr {($y0 + $y1) / 2}]
+          foreach side {-1 1} {
+            set centre [expr {$middle + $side * $pitch}]
+            lappend bands [list $x0 [expr {$centre - $width / 2}] $x1 [expr {$centre + $width / 2}]]
+          }
+        } else {
+          set middle [expr {($x0 + $x1) / 2}]
+          foreach side {-1 1} {
+            set centre [expr {$middle + $side * $pitch}]
+            lappend bands [list [expr {$centre - $width / 2}] $y0 [expr {$centre + $width / 2}] $y1]
+          }
+        }
+      }
+    }
+  }
+  set held_boxes [held_boxes_on $layer_name]
+  foreach band $bands {
+    lassign $band bx0 by0 bx1 by1
+    set clash 0
+    foreach box $held_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+        set clash 1
+        break
+      }
+    }
+    if {$clash} {
+      incr occupied
+      continue
+    }
+    odb::dbObstruction_create $block $layer $bx0 $by0 $bx1 $by1
+    incr keepouts
+  }
+}
+puts "held route: $keepouts keep-outs beside the core_clk trunk, $occupied stretches already held"
 
 global_route -allow_congestion -congestion_report_file $::env(DRC_REPORT).congestion
 set_thread_count $route_threads

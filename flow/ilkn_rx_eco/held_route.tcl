@@ -31,6 +31,7 @@ set critical [read_names $::env(CRITICAL_NETS)]
 # and from the third report on it takes in V2 and M3 too.
 set trunk_pattern core_trunk*          ;# the core_clk trunk to the partitions and its branches
 set trunk_keepout_layers {M6 M7}
+set trunk_keepout_trim 3             ;# pitches left free at each end of a trunk segment, for its end-of-line rules
 set access_layers {M1 V1 M2}
 set access_layers_wide {M1 V1 M2 V2 M3}
 set access_reach_x 45                ;# dbu beside a shut pin, about one M2 line end
@@ -271,6 +272,8 @@ puts "held route: [llength $kept] free nets kept to $min_routing_layer-$eco_max_
 # 2.3 fF and made the partitions' clock late. Each free stretch of track on
 # either side of a trunk segment on M6 or M7 gets a blockage; a stretch
 # that a held wire already uses needs none and would clash with it. The
+# blockages stop short of the segment's ends, where they broke the trunk's
+# own end-of-line spacing. The
 # blockages exist in the scratch design alone.
 proc held_boxes_on {layer_name} {
   set boxes {}
@@ -316,17 +319,26 @@ foreach layer_name $trunk_keepout_layers {
           continue
         }
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set trim [expr {$trunk_keepout_trim * $pitch}]
         if {$horizontal} {
+          if {$x1 - $x0 <= 2 * $trim} {
+            continue
+          }
           set middle [expr {($y0 + $y1) / 2}]
           foreach side {-1 1} {
             set centre [expr {$middle + $side * $pitch}]
-            lappend bands [list $x0 [expr {$centre - $width / 2}] $x1 [expr {$centre + $width / 2}]]
+            lappend bands [list [expr {$x0 + $trim}] [expr {$centre - $width / 2}] [expr {$x1 - $trim}] \
+              [expr {$centre + $width / 2}]]
           }
         } else {
+          if {$y1 - $y0 <= 2 * $trim} {
+            continue
+          }
           set middle [expr {($x0 + $x1) / 2}]
           foreach side {-1 1} {
             set centre [expr {$middle + $side * $pitch}]
-            lappend bands [list [expr {$centre - $width / 2}] $y0 [expr {$centre + $width / 2}] $y1]
+            lappend bands [list [expr {$centre - $width / 2}] [expr {$y0 + $trim}] [expr {$centre + $width / 2}] \
+              [expr {$y1 - $trim}]]
           }
         }
       }

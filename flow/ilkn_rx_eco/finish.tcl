@@ -22,12 +22,14 @@ report_scenes 3_route
 
 # LAST REPAIR
 # Paths through the patch that miss the margin on extracted wires get
-# faster gates of the same footprint, standing gates on them too, which
+# faster gates of the same footprint, standing gates on them too, and so do
+# the drivers of the patch's nets that come close to the slew limit, which
 # needs no new wire. Nothing is routed again here: the detailed router on
 # this database would move held wiring, so a miss that is left stays for
 # sign-off to judge.
 set before [cell_masters]
 set swapped [eco_vt_swap $eco_swap_margin 4]
+incr swapped [eco_slew_swap $eco_slew_target $eco_slew_limit]
 set setup_misses [eco_failing_ends max]
 set hold_misses [eco_failing_ends min]
 puts "eco: $swapped gates swapped; [llength $setup_misses] setup and [llength $hold_misses] hold misses left"

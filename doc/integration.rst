@@ -261,6 +261,27 @@ synthesizes the copy, copies the new registers' logic into release 1.1's
 routed top and routes it (flow/ilkn_rx_eco). ``make handoff`` then takes
 the top's views from the ECO'd top.
 
+Release 1.3: the ECO on held wiring
+-----------------------------------
+
+Release 1.3 has the same function, ports and partitions as release 1.2.
+Only the ECO's placement rules, hold padding and routing changed, so that
+the patch's routing leaves the clock nets, the core_clk trunk to the
+partitions and every net above M5 as release 1.1 laid them
+(runs/eco-held-route.rst). The release netlist, GDS and SPEF of the top
+are again those of the ECO'd top, build/ilkn_rx_eco/layout/final.*, with
+the ECO's scan_chains.txt, and ``make handoff`` takes them from there.
+
+``make final-eco`` rebuilds the ECO from the repository: it patches a copy
+of the frozen sources, synthesizes it, copies the new registers' logic into
+release 1.1's routed top (1_patch), judges it at global route (2_grt),
+routes the patch's nets in scratch sessions with the other wiring held
+(3_held.def, up to eight attempts, logs in build/ilkn_rx_eco/layout/held/),
+splices that wiring into the patched DEF (3_route) and finishes the layout
+with a threshold swap and fill. ``make eco-standing`` reports the worst
+paths that the patch does not touch on release 1.1's top and on the ECO'd
+top.
+
 Hand-off files
 --------------
 

@@ -74,6 +74,15 @@ ECO sign-off 1 (recorded)     24d6d35    routed, GDS      +15.3      0          
 group sign-off 12, release    27df694    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
 top sign-off 10, release      27df694    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS
 ECO sign-off 2, release       27df694    routed, GDS      +15.3      0          +5.5        0         0      4,216   OPEN: nets rerouted; --release FAIL
+ECO held route, all held      trial      global route     n/a         n/a        n/a         793 gc    n/a    n/a     release 1.2 patch; no room left
+ECO held, lower nets free     trial      routed, GDS      +40.0      0          +8.2        n/a       n/a    n/a     routed round moved 921 upper nets
+ECO held, free nets M2-M5     trial      routed, GDS      +13.2      0          +9.9        n/a       n/a    n/a     standing setup -0.5 ps
+ECO held, close paths held    trial      routed, GDS      +11.4      0          +9.1        n/a       n/a    n/a     standing setup +21.1 ps (flow)
+ECO held, M2-M5 only          149104f    routed, GDS      -34.7      n/a        +8.3        n/a       n/a    n/a     write-data net 200 um round held wires
+ECO held, M6-M7, keep-out     002269d    routed, GDS      +9.9       0          +7.3        n/a       n/a    4,211   release layout before the slew swap
+ECO sign-off 3, release       b0e6709    routed, GDS      +32.6      0          +5.6        0         0      4,211   OPEN: nets rerouted 1,525; record renewed
+group sign-off 13, release    a25e23b    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
+top sign-off 11, release      a25e23b    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

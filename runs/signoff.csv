@@ -28,16 +28,16 @@ ilkn_rx,synth_cells,21276
 ilkn_rx,timed_endpoints,27827
 ilkn_rx,wire_length_um,572308
 ilkn_rx_eco,bench_line_rate_pct,100
-ilkn_rx_eco,cell_area_um2,4215.7
+ilkn_rx_eco,cell_area_um2,4210.94
 ilkn_rx_eco,core_area_um2,46924.8
 ilkn_rx_eco,die_area_um2,46924.8
 ilkn_rx_eco,excepted_endpoints,184
 ilkn_rx_eco,exceptions,22
-ilkn_rx_eco,hold_slack_ns,0.005514
+ilkn_rx_eco,hold_slack_ns,0.005626
 ilkn_rx_eco,max_delays_ns,0.95
 ilkn_rx_eco,period_ns,0.8333
-ilkn_rx_eco,power_mw,104.929
-ilkn_rx_eco,setup_slack_ns,0.015324
+ilkn_rx_eco,power_mw,104.944
+ilkn_rx_eco,setup_slack_ns,0.032615
 ilkn_rx_eco,synth_cells,21338
 ilkn_rx_eco,timed_endpoints,27927
-ilkn_rx_eco,wire_length_um,593739
+ilkn_rx_eco,wire_length_um,585954

@@ -38,8 +38,10 @@ declares the floorplan's two again for the fill.
   of a violation that the previous attempt left, within 100 nm of it.
   Clock nets and the close paths' nets are never freed.
 - The patch's own nets may use M2 to M7. The scratch design blocks the
-  tracks beside the core_trunk nets on M6 and M7, so that no new wire runs
-  next to the trunk.
+  tracks beside the core_trunk nets on M6 and M7 where no held wire runs
+  already, three pitches short of each segment's ends (19 stretches in the
+  release build; 99 others were held wires already), so that no new wire
+  runs next to the trunk there.
 
 Attempts that failed
 --------------------
@@ -110,14 +112,15 @@ attempt  held / free standing nets                             result
 3        7,283 held; 33 freed for pins, 138 for violations     routed clean, 0 violations
 =======  ====================================================  =====================================
 
-The splice gave new wiring to 1,526 nets: the 552 nets of the route list
-(the new ones, 41 signed nets that lost a pin and 103 that only gained one,
-whose wiring was completed) and 974 neighbours that the router moved, 171
-of them freed held nets and the rest free nets on M2 to M5. Every clock net
+The splice gave new wiring to 1,526 nets (sign-off counts 1,525 rerouted):
+the 552 nets of the route list (the new ones, 41 signed nets that lost a
+pin and 103 that only gained one, whose wiring was completed) and 974
+neighbours that the router moved, 153 of the 171 freed held nets and 821
+free nets on M2 to M5. Every clock net
 and the 390 nets of close standing paths kept their wiring. No routed
 round followed: the finish stage swapped three slew buffers to LVT
-(load_slew18436, 18477 and 11360, the last a standing one whose net the
-patch lengthened), and no setup or hold miss was left.
+(load_slew18436, 18477 and 11360, the last a standing buffer whose net
+the router had moved), and no setup or hold miss was left.
 
 Trunk and clock
 ~~~~~~~~~~~~~~~

@@ -80,7 +80,8 @@ ECO held, free nets M2-M5     trial      routed, GDS      +13.2      0          
 ECO held, close paths held    trial      routed, GDS      +11.4      0          +9.1        n/a       n/a    n/a     standing setup +21.1 ps (flow)
 ECO held, M2-M5 only          149104f    routed, GDS      -34.7      n/a        +8.3        n/a       n/a    n/a     write-data net 200 um round held wires
 ECO held, M6-M7, keep-out     002269d    routed, GDS      +9.9       0          +7.3        n/a       n/a    4,211   release layout before the slew swap
-ECO sign-off 3, release       b0e6709    routed, GDS      +32.6      0          +5.6        0         0      4,211   OPEN: nets rerouted 1,525; record renewed
+ECO sign-off 3, release       b0e6709    routed, GDS      +32.6      0          +5.6        0         0      4,211   FAIL: record (figures moved); goals open
+ECO sign-off 4, release       5bef90d    routed, GDS      +32.6      0          +5.6        0         0      4,211   OPEN: nets rerouted 1,525; --release FAIL
 group sign-off 13, release    a25e23b    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
 top sign-off 11, release      a25e23b    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================

@@ -10,33 +10,35 @@ sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
 ![ECO'd top placement by unit, the ECO's cells marked, from the final DEF that sign-off run eco 3 judged](doc/layout.png)
 
-**Status: release 1.3 (see runs/release-1.3.rst for its commit) routes the
+**Status: release 1.3 (commit 5bef90d, runs/release-1.3.rst) routes the
 lane-loss ECO of release 1.2 again, on held wiring. The partition and
 release 1.1's top have SIGNOFF PASS; the ECO'd top has SIGNOFF OPEN, with
-29 checks passing and one open item, its own goal on rerouted nets.** The ECO adds LANES_LOST and
-ALIGN_LOST to release 1.1's signed top, as release 1.2 (27df694) did, and
-its routing now leaves the clock nets, the core_clk trunk to the partitions
-and every net above M5 as release 1.1 laid them (runs/eco-held-route.rst).
-In the release build of b0e6709 the ECO rerouted 1,525
-nets against the 800 that its plan set (release 1.2: 4,613), its worst
-setup at SS came back from +15.3 to +32.6 ps, and the trunk's first net
+30 checks passing and one open item, its own goal on rerouted nets.** The
+ECO adds LANES_LOST and ALIGN_LOST to release 1.1's signed top, as release
+1.2 (27df694) did, and its routing now leaves every clock net, the core_clk
+trunk to the partitions among them, and the nets above M5 as release 1.1
+laid them, apart from 171 that its rules freed and those whose pins
+changed (runs/eco-held-route.rst). In the release build the ECO rerouted
+1,525 nets against the 800 that its plan set (release 1.2: 4,613), its
+worst setup at SS came back from +15.3 to +32.6 ps, and the trunk's first net
 from 41.32 to 40.04 fF (release 1.1: 38.98). Still open beside that goal:
 core_clk skew 98.1 ps at SS against the ECO's own target of release 1.1's
 97.5 ps, and hold at FF of +5.6 ps on a standing scan path, both from
 coupling that the patch's new wires on M6 and M7 add to the clock tree
-above the leaves (runs/eco-held-route.rst). The frozen RTL, bench, constraints and flow still rebuild
-release 1.1 (cde262c); release 1.0 was 313766c. The ECO's patches are in
-eco/lanes_lost/, its scripts in flow/ilkn_rx_eco/, its sign-off
-configuration is signoff/ilkn_rx_eco.toml, and its records are
-runs/eco-lanes-lost.rst (release 1.2) and runs/eco-held-route.rst (release
-1.3).
+above the leaves (runs/eco-held-route.rst). The frozen RTL, bench,
+constraints and flow still rebuild release 1.1 (cde262c); release 1.0 was
+313766c. The ECO's patches are in eco/lanes_lost/, its scripts in
+flow/ilkn_rx_eco/, its sign-off configuration is signoff/ilkn_rx_eco.toml,
+and its records are runs/eco-lanes-lost.rst (release 1.2) and
+runs/eco-held-route.rst (release 1.3).
 
 ## Targets and results
 
 "group 10" is the partition's sign-off run at f1a0d93 and "top 8" the
 top's at 943230d, both on the layouts that release 1.1 (cde262c) rebuilds.
-"eco 3" is the ECO'd top's sign-off run in the release 1.3 build of b0e6709
-(runs/release-1.3.rst); "own" are the project's scripts (make own-checks,
+"eco 3" is the ECO'd top's sign-off run in the release 1.3 build at
+b0e6709, and eco 4 its repeat at 5bef90d with the same layout and figures
+(SIGNOFF OPEN, runs/release-1.3.rst); "own" are the project's scripts (make own-checks,
 make own-checks-eco) on those layouts. Release 1.2's ECO'd top (27df694,
 eco 2) is in runs/release-1.2.rst. runs/runs.rst lists every run with its
 commit.

@@ -146,8 +146,8 @@ ECO's bench after its patches apply (beside the flow), synthesis of both
 levels, the partition's layout to GDS with its
 equivalence proof, the early constraint checks of both levels, the bench's
 reset runs from random starts, and the project's own floorplan, four-state,
-scan-shift and clock-report checks, the partition views' merge and the
-added-cell count, with their failure cases. `make signoff` rebuilds every
+scan-shift and clock-report checks, the partition views' merge, the
+added-cell count and the ECO's DEF splice, with their failure cases. `make signoff` rebuilds every
 level from this checkout, release 1.1's top and then the ECO'd top from it,
 runs the sign-off command on each and then the own checks (`make
 own-checks` and `make own-checks-eco`: floorplan targets on the routed

@@ -14,7 +14,8 @@ module egress_mux
   output logic [SLOTS*WORD_W-1:0]      egress_data,
   output logic [SLOTS-1:0]             egress_ctrl,
   output logic [SLOTS-1:0]             egress_mask,
-  output logic                         egress_aligned
+  output logic                         egress_aligned,
+  output logic                         aligned_next    // input of egress_aligned out of reset
 );
 
   // ROW TIMING
@@ -59,11 +60,13 @@ module egress_mux
   // the data, so the two fall together when a core reset cuts a row.
   // egress_aligned falls only once the last row started while aligned has
   // left, so that no valid phase is seen with it low.
+  assign aligned_next = aligned | start | (|started);
+
   always_ff @(posedge clk) begin
     if (reset)
       egress_aligned <= 1'b0;
     else
-      egress_aligned <= aligned | start | (|started);
+      egress_aligned <= aligned_next;
   end
 
   always_ff @(posedge clk) begin

@@ -297,6 +297,8 @@ module ilkn_rx
   );
 
   // EGRESS
+  logic egress_aligned_next;
+
   egress_mux u_egress (
     .clk            (core_clock),
     .reset          (core_reset),
@@ -309,7 +311,8 @@ module ilkn_rx
     .egress_data    (egress_data),
     .egress_ctrl    (egress_ctrl),
     .egress_mask    (egress_mask),
-    .egress_aligned (egress_aligned)
+    .egress_aligned (egress_aligned),
+    .aligned_next   (egress_aligned_next)
   );
 
   // REGISTERS
@@ -344,18 +347,21 @@ module ilkn_rx
   );
 
   top_registers u_top_registers (
-    .clk           (core_clock),
-    .reset         (core_reset),
-    .access        (top_access),
-    .write         (top_write),
-    .address       (top_address),
-    .write_data    (top_write_data),
-    .read_data     (top_read_data),
-    .aligned       (egress_aligned),
-    .lanes_up      (lanes_up),
-    .lanes_enabled (enable_mask),
-    .error_event   (error_event),
-    .aligned_event (aligned_event)
+    .clk                (core_clock),
+    .reset              (core_reset),
+    .access             (top_access),
+    .write              (top_write),
+    .address            (top_address),
+    .write_data         (top_write_data),
+    .read_data          (top_read_data),
+    .aligned            (egress_aligned),
+    .lanes_up           (lanes_up),
+    .lanes_enabled      (enable_mask),
+    .lanes_up_next      (lane_up),
+    .lanes_enabled_next (lane_enable),
+    .aligned_next       (egress_aligned_next),
+    .error_event        (error_event),
+    .aligned_event      (aligned_event)
   );
 
 endmodule

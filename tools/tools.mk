@@ -85,26 +85,6 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
 	    2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|SDC-002" $(@D)/synth.log
 
-# ECO SYNTHESIS
-# The patched copy of the RTL (flow/ilkn_rx_eco/rules.mk), with the top's
-# script and settings.
-ECO_SYNTH := $(BUILD)/ilkn_rx_eco/synth
-ECO_FILES = $(call design_files,designs/ilkn_rx_eco.json)
-
-.PHONY: synth-eco
-synth-eco: $(ECO_SYNTH)/synth.v
-
-$(ECO_SYNTH)/inputs.sha256: FORCE $(BUILD)/eco/lanes_lost/applied
-	$(call content_stamp,tools/synth.tcl $(TOP_SDC) $(ECO_FILES),$(LOGIC_LIBS) $(SRAM_LIB) $(PRE_CTS_MARGIN_PS))
-
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/inputs.sha256
-	rm -f $@
-	$(SYNTH_ENV) SYNTH_MACRO_LIBS=$(SRAM_LIB) SYNTH_BLACKBOXES=ilkn_lane_group \
-	    PRE_CTS_MARGIN_PS=$(PRE_CTS_MARGIN_PS) \
-	    $(SYNTH) tools/synth.tcl ilkn_rx $(@D) $(TOP_SDC) $(ECO_FILES) \
-	    2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|SDC-002" $(@D)/synth.log
-
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. The scan outputs
@@ -145,12 +125,9 @@ define top_equiv
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
 endef
 
-.PHONY: equiv-top equiv-eco
+.PHONY: equiv-top
 equiv-top: $(TOP_SYNTH)/synth.v $(BUILD)/ilkn_rx/layout/final.v
 	$(call top_equiv,$(BUILD)/ilkn_rx/equiv,$(BUILD)/ilkn_rx/layout/final.v,$(TOP_SYNTH)/stages,$(TOP_FILES))
-
-equiv-eco: $(ECO_SYNTH)/synth.v $(BUILD)/ilkn_rx_eco/layout/final.v
-	$(call top_equiv,$(BUILD)/ilkn_rx_eco/equiv,$(BUILD)/ilkn_rx_eco/layout/final.v,$(ECO_SYNTH)/stages,$(ECO_FILES))
 
 # BENCH FROM A RANDOM START
 # The reset runs of the bench with every flop of the block drawn at random,

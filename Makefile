@@ -8,7 +8,6 @@ THREADS ?= 4
 include tools/tools.mk
 -include flow/ilkn_lane_group/rules.mk
 -include flow/ilkn_rx/rules.mk
--include flow/ilkn_rx_eco/rules.mk
 -include murphi/model.mk
 
 .PHONY: all
@@ -117,25 +116,6 @@ test-merge-views:
 	grep -q 'pin scan_out\[0\] has no timing group in the shift view' $(BUILD)/checks/views/no_arc.out
 	test ! -e $(BUILD)/checks/views/no_arc.lib
 
-# The held ECO route's wiring is spliced into the patched DEF. A routed net
-# must take its new wiring and via along, a held net must keep the base's
-# wiring, and a routed net whose connections differ must stop the splice.
-SPLICE_CASES := tests/cases/splice
-.PHONY: test-def-splice
-test-def-splice:
-	@mkdir -p $(BUILD)/checks/splice
-	python3 scripts/def_splice.py $(SPLICE_CASES)/base.def $(SPLICE_CASES)/routed.def \
-	  $(BUILD)/checks/splice/spliced.def --changed $(BUILD)/checks/splice/changed.txt
-	test "$$(cat $(BUILD)/checks/splice/changed.txt)" = b
-	grep -q 'ROUTED M2 ( 3000 1100 ) ( 5000 \* ) via_b' $(BUILD)/checks/splice/spliced.def
-	grep -q 'ROUTED M4 ( 5000 1200 ) ( 1000 \* )' $(BUILD)/checks/splice/spliced.def
-	grep -q '^VIAS 2 ;' $(BUILD)/checks/splice/spliced.def
-	rm -f $(BUILD)/checks/splice/bad.def
-	! python3 scripts/def_splice.py $(SPLICE_CASES)/base.def $(SPLICE_CASES)/routed_other_pins.def \
-	  $(BUILD)/checks/splice/bad.def > $(BUILD)/checks/splice/bad.out 2>&1
-	grep -q 'net b has other connections' $(BUILD)/checks/splice/bad.out
-	test ! -e $(BUILD)/checks/splice/bad.def
-
 # ADDED CELLS
 # Buffers, inverters and delay cells of the routed top that synthesis did not
 # make, by stage, reason and net class, and the estimated against the
@@ -178,24 +158,19 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-bench ci-bench-top ci-bench-group ci-bench-eco ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-bench ci-bench-top ci-bench-group ci-flow ci-early ci-checks
 ci: ci-model ci-bench ci-flow ci-early ci-checks
 
 ci-model:
 	python3 -m pytest tests/test_model.py -q -p no:cacheprovider
 
-ci-bench: ci-bench-top ci-bench-group ci-bench-eco
+ci-bench: ci-bench-top ci-bench-group
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/ilkn_rx.toml --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/ilkn_rx
 
 ci-bench-group:
 	$(SIGNOFF) run signoff/ilkn_lane_group.toml --only $(CI_BENCH_CHECKS) -j $(THREADS) --out $(CI_OUT)/ilkn_lane_group
-
-# The ECO's patches must apply to the frozen sources, and its bench must
-# pass on the patched RTL. Its mutants and coverage run in make signoff.
-ci-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/ilkn_rx_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ilkn_rx_eco
 
 ci-flow: synth place-group equiv-group final-group
 
@@ -206,7 +181,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUILD)
 	$(MAKE) fourstate test-floorplan test-fourstate scan-shift-group test-scan-shift test-clock-report test-merge-views \
-	  test-repair-cells test-def-splice bench-random-start
+	  test-repair-cells bench-random-start
 
 # BENCH
 # Our own runs of the top-level bench in Verilator, with stand-ins for the
@@ -238,8 +213,8 @@ include tb/long.mk
 # project's own checks run on the same layouts. Each own check runs even
 # when another fails, and the target fails if any did.
 .PHONY: signoff signoff-group signoff-top own-checks
-signoff: signoff-group signoff-top signoff-eco
-	@failed=0; $(MAKE) own-checks || failed=1; $(MAKE) own-checks-eco || failed=1; exit $$failed
+signoff: signoff-group signoff-top
+	@$(MAKE) own-checks
 
 signoff-group: synth-group
 	$(MAKE) final-group views-group
@@ -256,43 +231,6 @@ OWN_CHECKS := "python3 scripts/check_floorplan.py ilkn_lane_group --build $(BUIL
   "$(MAKE) fourstate" "$(MAKE) scan-shift" "$(MAKE) flat-timing" "$(MAKE) clock-report"
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
-	done; exit $$failed
-
-# ECO'D TOP
-# The ECO's sign-off and the own checks on its layout, beside those of the
-# levels it starts from.
-ECO_CHECKS := $(BUILD)/checks/ilkn_rx_eco
-
-.PHONY: signoff-eco own-checks-eco fourstate-eco scan-shift-eco flat-timing-eco clock-report-eco
-signoff-eco: synth-eco signoff-top
-	$(MAKE) final-eco
-	$(SIGNOFF) run signoff/ilkn_rx_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ilkn_rx_eco
-
-fourstate-eco: $(ECO_SYNTH)/synth.v $(BUILD)/ilkn_lane_group/synth/synth.v
-	SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/fourstate/run_fourstate.py ilkn_rx --netlist $(ECO_SYNTH)/synth.v \
-	  --partition-netlist $(BUILD)/ilkn_lane_group/synth/synth.v --out $(ECO_CHECKS)/fourstate
-
-scan-shift-eco:
-	$(SCAN_SHIFT) --top ilkn_rx --netlist $(ECO_LAYOUT)/final.v --chains $(ECO_LAYOUT)/scan_chains.txt \
-	  --partition-netlist $(BUILD)/ilkn_lane_group/layout/final.v --partition-chains $(GROUP_CHAINS) \
-	  --library views/fakeregfile_64x64.sv --out $(ECO_CHECKS)/scan
-
-flat-timing-eco: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(BUILD)/ilkn_lane_group/layout/final.v \
-    $(BUILD)/ilkn_lane_group/layout/final.spef constraints/ilkn_rx.func.sdc constraints/ilkn_rx.shift.sdc
-	$(FLAT_RUN) --top-netlist $(ECO_LAYOUT)/final.v --top-spef $(ECO_LAYOUT)/final.spef --out $(ECO_CHECKS)/flat_timing
-
-clock-report-eco: $(CLOCK_REPORT_INPUTS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef
-	python3 scripts/clock_report.py --corner SS --build $(BUILD) --top-def $(ECO_LAYOUT)/final.def \
-	  --top-spef $(ECO_LAYOUT)/final.spef --out $(ECO_CHECKS)/clock_report --threads $(THREADS)
-	python3 scripts/clock_report.py --corner FF --build $(BUILD) --top-def $(ECO_LAYOUT)/final.def \
-	  --top-spef $(ECO_LAYOUT)/final.spef --out $(ECO_CHECKS)/clock_report --threads $(THREADS)
-
-ECO_OWN_CHECKS := "python3 scripts/check_floorplan.py ilkn_rx --build $(BUILD) --def $(ECO_LAYOUT)/final.def \
-  --chains $(ECO_LAYOUT)/scan_chains.txt" "$(MAKE) fourstate-eco" "$(MAKE) scan-shift-eco" "$(MAKE) flat-timing-eco" \
-  "$(MAKE) clock-report-eco" "$(MAKE) equiv-eco"
-own-checks-eco:
-	@failed=0; for check in $(ECO_OWN_CHECKS); do \
 	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
 	done; exit $$failed
 

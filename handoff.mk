@@ -3,7 +3,7 @@
 # make signoff has judged them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS := ilkn_lane_group ilkn_rx ilkn_rx_eco
+HANDOFF_LEVELS := ilkn_lane_group ilkn_rx
 HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_COPIES :=
@@ -18,14 +18,13 @@ HANDOFF_COPIES += $(1)=$(2)
 endef
 
 # TOP
-# The top's views are those of the ECO'd top (release 1.2), which starts
-# from the signed top of release 1.1.
-$(eval $(call handoff_copy,ilkn_rx/ilkn_rx.gds,$(ECO_LAYOUT)/final.gds))
-$(eval $(call handoff_copy,ilkn_rx/ilkn_rx.v,$(ECO_LAYOUT)/final.v))
+$(eval $(call handoff_copy,ilkn_rx/ilkn_rx.gds,$(TOP_LAYOUT)/final.gds))
+$(eval $(call handoff_copy,ilkn_rx/ilkn_rx.v,$(TOP_LAYOUT)/final.v))
 $(eval $(call handoff_copy,ilkn_rx/ilkn_rx.func.sdc,constraints/ilkn_rx.func.sdc))
 $(eval $(call handoff_copy,ilkn_rx/ilkn_rx.shift.sdc,constraints/ilkn_rx.shift.sdc))
-$(eval $(call handoff_copy,ilkn_rx/scan_chains.txt,$(ECO_LAYOUT)/scan_chains.txt))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,ilkn_rx/ilkn_rx_$(corner).spef,$(HANDOFF_SIGNOFF)/ilkn_rx_eco/parasitics/$(corner).spef)))
+$(eval $(call handoff_copy,ilkn_rx/scan_chains.txt,$(TOP_LAYOUT)/scan_chains.txt))
+$(eval $(call handoff_copy,ilkn_rx/spares.txt,$(TOP_LAYOUT)/spares.txt))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,ilkn_rx/ilkn_rx_$(corner).spef,$(HANDOFF_SIGNOFF)/ilkn_rx/parasitics/$(corner).spef)))
 
 # PARTITION
 $(eval $(call handoff_copy,ilkn_lane_group/ilkn_lane_group.lef,$(GROUP_VIEWS)/ilkn_lane_group.lef))
@@ -35,31 +34,27 @@ $(eval $(call handoff_copy,ilkn_lane_group/ilkn_lane_group.v,$(GROUP_LAYOUT)/fin
 $(eval $(call handoff_copy,ilkn_lane_group/ilkn_lane_group.func.sdc,constraints/ilkn_lane_group.func.sdc))
 $(eval $(call handoff_copy,ilkn_lane_group/ilkn_lane_group.shift.sdc,constraints/ilkn_lane_group.shift.sdc))
 $(eval $(call handoff_copy,ilkn_lane_group/scan_chains.txt,$(GROUP_LAYOUT)/scan_chains.txt))
+$(eval $(call handoff_copy,ilkn_lane_group/spares.txt,$(GROUP_LAYOUT)/spares.txt))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,ilkn_lane_group/ilkn_lane_group_$(corner).spef,$(HANDOFF_SIGNOFF)/ilkn_lane_group/parasitics/$(corner).spef)))
 
 # CLOCK REPORTS
 $(CLOCK_REPORT_DIR)/clock_report_SS.rpt $(CLOCK_REPORT_DIR)/clock_report_FF.rpt &: $(CLOCK_REPORT_INPUTS)
 	$(MAKE) clock-report
 
-# The hand-off takes those of the partition with the ECO'd top.
-$(ECO_CHECKS)/clock_report/clock_report_SS.rpt $(ECO_CHECKS)/clock_report/clock_report_FF.rpt &: \
-    $(CLOCK_REPORT_INPUTS) $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.spef
-	$(MAKE) clock-report-eco
-
-$(foreach corner,SS FF,$(eval $(call handoff_copy,reports/clock_report_$(corner).rpt,$(ECO_CHECKS)/clock_report/clock_report_$(corner).rpt)))
+$(foreach corner,SS FF,$(eval $(call handoff_copy,reports/clock_report_$(corner).rpt,$(CLOCK_REPORT_DIR)/clock_report_$(corner).rpt)))
 
 # NETLISTS WITH SUPPLY PINS
-$(HANDOFF)/ilkn_rx/ilkn_rx.pg.v: $(ECO_LAYOUT)/final.odb scripts/write_pg_netlist.tcl
+$(HANDOFF)/ilkn_rx/ilkn_rx.pg.v: $(TOP_LAYOUT)/final.odb scripts/write_pg_netlist.tcl
 	@mkdir -p $(@D)
-	ODB_FILE=$< NETLIST_FILE=$@ $(PNR) -exit scripts/write_pg_netlist.tcl > $(ECO_LAYOUT)/logs/pg_netlist.log 2>&1 \
-	  || { cat $(ECO_LAYOUT)/logs/pg_netlist.log; rm -f $@; exit 1; }
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR) -exit scripts/write_pg_netlist.tcl > $(TOP_LAYOUT)/logs/pg_netlist.log 2>&1 \
+	  || { cat $(TOP_LAYOUT)/logs/pg_netlist.log; rm -f $@; exit 1; }
 
 $(HANDOFF)/ilkn_lane_group/ilkn_lane_group.pg.v: $(GROUP_LAYOUT)/final.odb scripts/write_pg_netlist.tcl
 	@mkdir -p $(@D)
 	ODB_FILE=$< NETLIST_FILE=$@ $(PNR) -exit scripts/write_pg_netlist.tcl > $(GROUP_LAYOUT)/logs/pg_netlist.log 2>&1 \
 	  || { cat $(GROUP_LAYOUT)/logs/pg_netlist.log; rm -f $@; exit 1; }
 
-HANDOFF_WRITTEN += ilkn_rx/ilkn_rx.pg.v=$(ECO_LAYOUT)/final.odb \
+HANDOFF_WRITTEN += ilkn_rx/ilkn_rx.pg.v=$(TOP_LAYOUT)/final.odb \
   ilkn_lane_group/ilkn_lane_group.pg.v=$(GROUP_LAYOUT)/final.odb
 
 # SIGN-OFF OUTPUTS

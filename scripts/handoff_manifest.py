@@ -92,6 +92,11 @@ def check_kind(path, design):
     elif name == "scan_chains.txt":
         ok = head(path).startswith("# chain order instance inversion")
         what = "a scan chain list"
+    elif name == "spares.txt":
+        lines = [line.split() for line in path.read_text().splitlines() if line and not line.startswith("#")]
+        ok = head(path).startswith("# name master x y group clock") and len(lines) > 0 \
+            and all(len(words) == 6 and words[0].startswith("spare_") for words in lines)
+        what = "a spare cell list"
     else:
         raise HandoffError(f"{path}: no check for this kind of file")
     if not ok:

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/spares.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -50,6 +51,45 @@ if {$step eq "detailed"} {
   repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   improve_placement
+
+  # SPARE CELLS
+  # The grid covers the core, and the register block gets groups of its
+  # own. The core_clk pin's rows stay free for the lane tap buffer.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lassign $spare_grid columns rows
+  set targets {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend targets [list [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / $dbu}] \
+        [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / $dbu}] standard]
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $register_prefix* [plain_name [$inst getName]]]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr count
+    }
+  }
+  for {set group 0} {$group < $spare_register_groups} {incr group} {
+    set offset [expr {($group - ($spare_register_groups - 1) / 2.0) * 6.0}]
+    lappend targets [list [expr {$sum_x / $count / $dbu + $offset}] [expr {$sum_y / $count / $dbu}] standard]
+  }
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pin_box [[lindex [[$block findBTerm $core_clock] getBPins] 0] getBBox]
+  set keepouts [list [list [expr {[$pin_box xCenter] - 3 * $dbu}] [expr {[$core yMax] - 4 * $row_dbu}] \
+    [expr {[$pin_box xCenter] + 3 * $dbu}] [$core yMax]]]
+  place_spare_groups $targets $spare_templates $keepouts $spare_distance $spare_margin $spare_pad_sites \
+    -1
+  detailed_placement
+  write_spare_list $layout_dir/spares.txt
+
   global_connect
   check_placement -verbose
 

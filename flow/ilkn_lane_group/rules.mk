@@ -21,7 +21,7 @@ GROUP_ENV := LEVEL=ilkn_lane_group LAYOUT_DIR=$(GROUP_LAYOUT) PLATFORM_DIR=$(PLA
 # they change, so a touched but unchanged file rebuilds nothing.
 GROUP_FLOORPLAN_INPUTS := $(GROUP_NETLIST) $(GROUP_SDC) $(GROUP_COMMON) \
   $(GROUP_FLOW)/settings.tcl $(GROUP_FLOW)/floorplan.tcl $(GROUP_FLOW)/pdn.tcl
-GROUP_PLACE_INPUTS := $(GROUP_SDC) $(GROUP_COMMON) flow/common/checks.tcl \
+GROUP_PLACE_INPUTS := $(GROUP_SDC) $(GROUP_COMMON) flow/common/checks.tcl flow/common/spares.tcl \
   $(GROUP_FLOW)/settings.tcl $(GROUP_FLOW)/place.tcl
 GROUP_CTS_INPUTS := $(GROUP_TIMING) $(GROUP_FLOW)/cts.tcl
 GROUP_ROUTE_INPUTS := $(GROUP_TIMING) flow/common/routed_repair.tcl flow/common/ports.tcl $(GROUP_FLOW)/route.tcl

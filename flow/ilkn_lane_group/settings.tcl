@@ -54,6 +54,24 @@ set place_density 0.64
 set place_seed 1
 set setup_margin 0
 
+# SPARE CELLS
+# A 5 x 5 grid keeps every cell within 12.4 um of a group centre, and two
+# more groups stand at the register block. Group sizes and the area budget
+# are derived in the plan ("Spare cells").
+set spare_grid {5 5}
+set spare_register_groups 2
+set spare_distance 15.0
+set spare_margin 1.5                 ;# um kept below the distance target when groups are added
+set spare_pad_sites 1
+set spare_templates {
+  standard {
+    {ff0 SDFHx1_ASAP7_75t_R} {nand2 NAND2x1_ASAP7_75t_R} {nor2 NOR2x1_ASAP7_75t_R}
+    {aoi21 AOI21x1_ASAP7_75t_R} {oai21 OAI21x1_ASAP7_75t_R} {mux AO22x1_ASAP7_75t_R}
+    {inv0 INVx1_ASAP7_75t_R} {inv1 INVx1_ASAP7_75t_R} {buf BUFx2_ASAP7_75t_R}
+    {delay HB1xp67_ASAP7_75t_R} {tie TIELOx1_ASAP7_75t_R}
+  }
+}
+
 # CLOCK TREE
 set timing_corners {slow fast}
 set min_clock_layer M4

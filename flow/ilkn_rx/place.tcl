@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/$level/timing.tcl
 
 set step $::env(PLACE_STEP)
@@ -270,6 +271,80 @@ if {$step eq "detailed"} {
   detailed_placement
   improve_placement
   optimize_mirroring
+
+  # SPARE CELLS
+  # The trunk's rows over the partitions, the SRAMs with their halo and the
+  # rows above them, and the top row at the core_clk pin, where the tree's
+  # mux goes, stay free of spares.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set group_top 0
+  set group_bottom [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $group_master} {
+      set group_top [expr {max($group_top, [[$inst getBBox] yMax])}]
+      set group_bottom [expr {min($group_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set keepouts [list [list [$die xMin] $group_top [$die xMax] [expr {$group_top + round($pin_band_height * $dbu)}]]]
+  set halo [expr {round($sram_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [$die yMax]]
+    }
+  }
+  set pin_x [[[lindex [[$block findBTerm $core_clock_port] getBPins] 0] getBBox] xCenter]
+  set pin_keepout [expr {round($spare_pin_keepout * $dbu)}]
+  lappend keepouts [list [expr {$pin_x - $pin_keepout}] [expr {[$die yMax] - 4 * $row_dbu}] \
+    [expr {$pin_x + $pin_keepout}] [$die yMax]]
+
+  proc in_keepout {x y keepouts} {
+    foreach box $keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set width [expr {double([$die dx]) / $dbu}]
+  set targets {}
+  set count [expr {int(ceil($width / $spare_band_pitch))}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend targets [list [expr {($index + 0.5) * $width / $count}] [expr {$group_bottom / 2.0 / $dbu}] band]
+  }
+  set count [expr {int(ceil($width / $spare_pitch_x))}]
+  foreach y $spare_strip_rows {
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {($index + 0.5) * $width / $count}]
+      if {![in_keepout [expr {$x * $dbu}] [expr {$y * $dbu}] $keepouts]} {
+        lappend targets [list $x $y standard]
+      }
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $spare_register_pattern [plain_name [$inst getName]]]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+      incr count
+    }
+  }
+  for {set group 0} {$group < $spare_register_groups} {incr group} {
+    set offset [expr {($group - ($spare_register_groups - 1) / 2.0) * 6.0}]
+    lappend targets [list [expr {$sum_x / $count / $dbu + $offset}] [expr {$sum_y / $count / $dbu}] register]
+  }
+  place_spare_groups $targets $spare_templates $keepouts $spare_distance $spare_margin $spare_pad_sites \
+    [expr {double($group_bottom) / $dbu}]
+  detailed_placement
+  write_spare_list $layout_dir/spares.txt
+
   global_connect
   check_placement -verbose
 

@@ -38,7 +38,7 @@ $(TOP_LAYOUT)/stamps/floorplan.sha: $(TOP_NETLIST) $(TOP_SDC) $(TOP_GROUP_LEF) $
     $(TOP_COMMON) $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl top-stamp-check
 	$(top_stamp)
 
-$(TOP_LAYOUT)/stamps/place.sha: $(TOP_LAYOUT)/stamps/floorplan.sha flow/common/checks.tcl \
+$(TOP_LAYOUT)/stamps/place.sha: $(TOP_LAYOUT)/stamps/floorplan.sha flow/common/checks.tcl flow/common/spares.tcl \
     $(TOP_FLOW)/place.tcl $(TOP_FLOW)/timing.tcl top-stamp-check
 	$(top_stamp)
 

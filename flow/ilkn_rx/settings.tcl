@@ -134,6 +134,41 @@ set pin_band_density 50             ;# percent of the band that cells may fill
 set setup_margin 0
 set pre_cts_margin_ps 30            ;# read by the constraints before the tree
 
+# SPARE CELLS
+# Grid points over the strip, dropped where they fall in an SRAM or its
+# keep-out, three groups of two flops at the register port and the top's
+# registers, and small groups without flops along the SerDes band. The
+# sizes are derived in the plan ("Spare cells").
+set spare_pitch_x 26.0
+set spare_strip_rows {102.0 116.0 129.0}   ;# um, grid rows of the strip
+set spare_band_pitch 34.0            ;# um along the SerDes band
+set spare_register_groups 3
+set spare_register_pattern {^u_(register_port|top_registers)\.}
+set spare_distance 20.0
+set spare_margin 2.0
+set spare_pad_sites 1
+set spare_pin_keepout 6.0            ;# um each side of the core_clk pin, where the tree's mux goes
+set spare_templates {
+  standard {
+    {ff0 SDFHx1_ASAP7_75t_R} {nand2 NAND2x1_ASAP7_75t_R} {nor2_0 NOR2x1_ASAP7_75t_R}
+    {nor2_1 NOR2x1_ASAP7_75t_R} {aoi21 AOI21x1_ASAP7_75t_R} {oai21 OAI21x1_ASAP7_75t_R}
+    {mux AO22x1_ASAP7_75t_R} {inv0 INVx1_ASAP7_75t_R} {inv1 INVx1_ASAP7_75t_R}
+    {buf0 BUFx2_ASAP7_75t_R} {buf1 BUFx4_ASAP7_75t_R} {delay HB2xp67_ASAP7_75t_R}
+    {tie TIELOx1_ASAP7_75t_R}
+  }
+  register {
+    {ff0 SDFHx1_ASAP7_75t_R} {ff1 SDFHx1_ASAP7_75t_R} {nand2 NAND2x1_ASAP7_75t_R}
+    {nor2_0 NOR2x1_ASAP7_75t_R} {nor2_1 NOR2x1_ASAP7_75t_R} {aoi21 AOI21x1_ASAP7_75t_R}
+    {oai21 OAI21x1_ASAP7_75t_R} {mux AO22x1_ASAP7_75t_R} {inv0 INVx1_ASAP7_75t_R}
+    {inv1 INVx1_ASAP7_75t_R} {buf0 BUFx2_ASAP7_75t_R} {buf1 BUFx4_ASAP7_75t_R}
+    {delay HB2xp67_ASAP7_75t_R} {tie TIELOx1_ASAP7_75t_R}
+  }
+  band {
+    {buf0 BUFx2_ASAP7_75t_R} {buf1 BUFx4_ASAP7_75t_R} {inv0 INVx1_ASAP7_75t_R}
+    {inv1 INVx1_ASAP7_75t_R} {delay HB2xp67_ASAP7_75t_R} {tie TIELOx1_ASAP7_75t_R}
+  }
+}
+
 # IR DROP
 # The plan's upper estimate at TT. SRAMs take at least 3 mW each, and the
 # partitions share what the SRAMs and the top's cells leave.

@@ -37,29 +37,41 @@ test-fourstate: $(BUILD)/ilkn_lane_group/synth/synth.v
 # from here.
 SCAN_SHIFT = SIM="$(SIM)" SIM_FLAGS="$(SIM_FLAGS)" python3 scripts/scan_shift.py
 GROUP_CHAINS := $(BUILD)/ilkn_lane_group/layout/scan_chains.txt
+GROUP_SPARES := $(BUILD)/ilkn_lane_group/layout/spares.txt
+TINY := tests/cases/scan/tiny_chain
 
 scan-shift: scan-shift-group scan-shift-top
 
 scan-shift-group:
 	$(SCAN_SHIFT) --top ilkn_lane_group --netlist $(BUILD)/ilkn_lane_group/layout/final.v \
-	  --chains $(GROUP_CHAINS) --out $(BUILD)/checks/scan/ilkn_lane_group
+	  --chains $(GROUP_CHAINS) --spares $(GROUP_SPARES) --out $(BUILD)/checks/scan/ilkn_lane_group
 
 scan-shift-top:
 	$(SCAN_SHIFT) --top ilkn_rx --netlist $(BUILD)/ilkn_rx/layout/final.v \
 	  --chains $(BUILD)/ilkn_rx/layout/scan_chains.txt \
 	  --partition-netlist $(BUILD)/ilkn_lane_group/layout/final.v --partition-chains $(GROUP_CHAINS) \
+	  --spares $(BUILD)/ilkn_rx/layout/spares.txt --partition-spares $(GROUP_SPARES) \
 	  --library views/fakeregfile_64x64.sv --out $(BUILD)/checks/scan/ilkn_rx
 
 # Two neighbours of partition chain 3 get each other's scan input, which
-# shortens the chain by one flop and flips its parity.
+# shortens the chain by one flop and flips its parity. The tiny spare cases
+# add a scan flop on no chain, a spare flop whose SI sits on chain 0 and a
+# spare list that is missing.
 test-scan-shift:
-	$(SCAN_SHIFT) --netlist tests/cases/scan/tiny_chain.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny
-	! $(SCAN_SHIFT) --netlist tests/cases/scan/tiny_chain_broken.v --chains tests/cases/scan/tiny_chain.chains --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken > $(BUILD)/checks/scan/tiny_broken.out 2>&1
+	$(SCAN_SHIFT) --netlist $(TINY).v --chains $(TINY).chains --spares $(TINY).spares --top tiny_chain --out $(BUILD)/checks/scan/tiny
+	grep -q "^spares: 1 spare flops off the chains, SE/SI/D tied, outputs open; 2 spare gates$$" $(BUILD)/checks/scan/tiny/summary.txt
+	! $(SCAN_SHIFT) --netlist $(TINY)_broken.v --chains $(TINY).chains --spares $(TINY).spares --top tiny_chain --out $(BUILD)/checks/scan/tiny_broken > $(BUILD)/checks/scan/tiny_broken.out 2>&1
 	grep -q "chain 1: FAIL" $(BUILD)/checks/scan/tiny_broken.out
+	! $(SCAN_SHIFT) --netlist $(TINY)_stray.v --chains $(TINY).chains --spares $(TINY).spares --top tiny_chain --out $(BUILD)/checks/scan/tiny_stray > $(BUILD)/checks/scan/tiny_stray.out 2>&1
+	grep -q "^ERROR: tiny_chain: scan flop stray_flop is on no chain$$" $(BUILD)/checks/scan/tiny_stray.out
+	! $(SCAN_SHIFT) --netlist $(TINY)_spare_si.v --chains $(TINY).chains --spares $(TINY).spares --top tiny_chain --out $(BUILD)/checks/scan/tiny_spare_si > $(BUILD)/checks/scan/tiny_spare_si.out 2>&1
+	grep -q "^ERROR: tiny_chain: spare flop spare_g00_ff0 SI is on q1, not on a tie net$$" $(BUILD)/checks/scan/tiny_spare_si.out
+	! $(SCAN_SHIFT) --netlist $(TINY).v --chains $(TINY).chains --spares $(TINY).missing --top tiny_chain --out $(BUILD)/checks/scan/tiny_no_spares > $(BUILD)/checks/scan/tiny_no_spares.out 2>&1
+	grep -q "^ERROR: no file $(TINY).missing$$" $(BUILD)/checks/scan/tiny_no_spares.out
 	python3 tests/cases/scan/swap_scan_inputs.py $(BUILD)/ilkn_lane_group/layout/final.v $(GROUP_CHAINS) 3 100 \
 	  $(BUILD)/checks/scan/swapped/ilkn_lane_group.v
 	! $(SCAN_SHIFT) --top ilkn_lane_group --netlist $(BUILD)/checks/scan/swapped/ilkn_lane_group.v \
-	  --chains $(GROUP_CHAINS) --out $(BUILD)/checks/scan/swapped > $(BUILD)/checks/scan/swapped.out 2>&1
+	  --chains $(GROUP_CHAINS) --spares $(GROUP_SPARES) --out $(BUILD)/checks/scan/swapped > $(BUILD)/checks/scan/swapped.out 2>&1
 	grep -q "^chain 3: FAIL, .*; the stream matches [0-9]* flops, inversion [01]; .* than listed, first .* at 100$$" \
 	  $(BUILD)/checks/scan/swapped.out
 	grep -q "^11 of 12 chains pass$$" $(BUILD)/checks/scan/swapped.out

@@ -18,6 +18,10 @@ LEVELS = {
         "south": r"^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[",
         "north": r"^(lane_|csr_|core_clk$|core_reset$|rx_rst_n$|scan_|test_mode$)",
         "west": None,
+        "spare_cells": (250, 350),
+        "spare_area_um2": 50.0,
+        "spare_flops_per_group": 1,
+        "spare_distance_um": 15.0,
     },
     "ilkn_rx": {
         "utilization_pct": 52.0,
@@ -26,12 +30,21 @@ LEVELS = {
         "south": r"^(serdes_data|serdes_lock|serdes_relock|rx_clk)\[",
         "north": r"^(egress_|core_clk$)",
         "west": r"^(cfg_|reg_clk$|reg_rst_n$|core_rst_n$|rx_rst_n$|scan_|test_mode$)",
+        "spare_cells": (500, 750),
+        "spare_area_um2": 90.0,
+        "spare_flops_per_group": 0,
+        "spare_distance_um": 20.0,
     },
 }
 PARTITION = "ilkn_lane_group"
 CHANNEL_LIMIT_UM = 12.0
 CHAIN_LIMIT = 500
+ITEMS = ["utilization", "keep-outs", "pin sides", "macro orientation", "channels", "scan chains", "spares",
+         "spare distance", "routing layers", "layers in the DEF"]
 SCAN_FLOP = re.compile(r"^SDFH")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
+SPARE_PREFIX = "spare_"
+SERDES_BUFFER = "serdes_buffer"
 
 
 class ReadError(Exception):
@@ -120,9 +133,11 @@ def read_lef(paths):
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "rects": []}
+                pin = {"name": words[1], "use": "SIGNAL", "direction": None, "rects": []}
             elif words[0] == "USE" and pin is not None:
                 pin["use"] = words[1].rstrip(";")
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1].rstrip(";")
             elif words[0] == "RECT" and pin is not None:
                 pin["rects"].append(tuple(float(value) for value in words[1:5]))
             elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
@@ -293,6 +308,26 @@ def parse_pin(words):
     return pin
 
 
+# Connections up to the first keyword; wiring is left to net_layers.
+def parse_net(words):
+    net = {"name": words[1], "use": "SIGNAL", "pins": []}
+    index = 2
+    while index < len(words) and words[index] != "+":
+        if words[index] != "(":
+            raise ValueError(f"connection word {words[index]}")
+        end = index + 3
+        if words[end:end + 3] == ["+", "SYNTHESIZED", ")"]:
+            end += 2
+        elif words[end:end + 1] != [")"]:
+            raise ValueError(f"connection {' '.join(words[index:index + 5])}")
+        net["pins"].append((words[index + 1], words[index + 2]))
+        index = end + 1
+    for position in range(index, len(words) - 2):
+        if words[position] == "+" and words[position + 1] == "USE":
+            net["use"] = words[position + 2]
+    return net
+
+
 def net_layers(words):
     layers = set()
     for index, word in enumerate(words[:-1]):
@@ -306,7 +341,8 @@ def read_def(path):
     if not Path(path).is_file():
         raise ReadError(f"no DEF {path}")
     design = {"die": None, "dbu": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "signal_layers": set(), "supply_layers": set(), "sections": set()}
+              "nets": {}, "connections": {}, "signal_layers": set(), "supply_layers": set(),
+              "sections": set()}
     section = None
     for number, words in def_statements(path):
         if not words:
@@ -328,6 +364,10 @@ def read_def(path):
                     pin = parse_pin(words)
                     design["pins"][pin["name"]] = pin
                 elif section == "NETS":
+                    net = parse_net(words)
+                    design["nets"][net["name"]] = net
+                    for connection in net["pins"]:
+                        design["connections"][connection] = net["name"]
                     design["signal_layers"] |= net_layers(words)
                 elif section == "SPECIALNETS":
                     design["supply_layers"] |= net_layers(words)
@@ -772,7 +812,83 @@ def check_channels(report, level, design, masters, settings):
     report.item("channels", not faults, figure, faults)
 
 
-def check_chains(report, level, design, masters, settings, chain_path):
+# SPARE CELLS
+def read_spares(path):
+    if not Path(path).is_file():
+        raise ReadError(f"no spare list {path}")
+    try:
+        lines = Path(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ReadError(f"cannot read the spare list {path}: {error}")
+    spares = []
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if len(words) != 6 or not words[0].startswith(SPARE_PREFIX):
+                raise ValueError("six fields wanted, the first starting with spare_")
+            spares.append({"name": words[0].replace("\\", ""), "master": words[1], "x": float(words[2]),
+                           "y": float(words[3]), "group": int(words[4]), "clock": words[5]})
+        except ValueError as error:
+            raise ReadError(f"{path}:{number}: cannot read '{line.strip()}': {error}")
+    if not spares:
+        raise ReadError(f"{path} lists no spare cell")
+    return spares
+
+
+def tie_cell(master):
+    return master["class"] in ("CORE TIELOW", "CORE TIEHIGH") or bool(TIE_CELL.match(master["name"]))
+
+
+def has_clock_pin(master):
+    return any(pin["use"] == "CLOCK" for pin in master["pins"])
+
+
+def plain_components(design):
+    return {name.replace("\\", ""): component for name, component in design["components"].items()}
+
+
+# A net is tied when a tie cell drives it and nothing else does: no other
+# cell output, no port of the level and no pin that the LEF does not know.
+def tie_driven(design, masters, net_name):
+    net = design["nets"].get(net_name)
+    if net is None:
+        return False
+    ties = 0
+    for component_name, pin_name in net["pins"]:
+        if component_name == "PIN":
+            if design["pins"].get(pin_name, {}).get("direction") != "OUTPUT":
+                return False
+            continue
+        component = design["components"].get(component_name)
+        master = masters.get(component["master"]) if component else None
+        pin = next((p for p in master["pins"] if p["name"] == pin_name), None) if master else None
+        if pin is None:
+            return False
+        if tie_cell(master):
+            ties += 1
+        elif pin["direction"] != "INPUT":
+            return False
+    return ties > 0
+
+
+# Faults of one spare flop against the rule that keeps it off the chains.
+def spare_flop_faults(design, masters, component):
+    faults = []
+    for pin_name in ("SE", "SI", "D"):
+        net = design["connections"].get((component["name"], pin_name))
+        if net is None:
+            faults.append(f"spare flop {component['name']}: {pin_name} has no net")
+        elif not tie_driven(design, masters, net):
+            faults.append(f"spare flop {component['name']}: {pin_name} is on {net}, not on a tie net")
+    net = design["connections"].get((component["name"], "QN"))
+    if net is not None:
+        faults.append(f"spare flop {component['name']}: QN drives {net}")
+    return faults
+
+
+def check_chains(report, level, design, masters, settings, chain_path, spares):
     chains = setting(settings, "scan_chains", int)
     limit = setting(settings, "scan_chain_limit", int)
     if not Path(chain_path).is_file():
@@ -809,12 +925,195 @@ def check_chains(report, level, design, masters, settings, chain_path):
         faults.append(f"chains {min(members)} to {max(members)} listed, {chains} set")
     if limit > CHAIN_LIMIT:
         faults.append(f"the flow's chain limit is {limit}")
+    # Listed spare flops stay off the chains with SE, SI and D tied.
+    spare_flops = set()
+    if isinstance(spares, ReadError):
+        faults.append(f"spare flops not known: {spares}")
+    else:
+        spare_flops = {s["name"] for s in spares if SCAN_FLOP.match(s["master"])}
+    for name in sorted(spare_flops & seen):
+        faults.append(f"spare flop {name} is on a chain")
     loose = [name for name, c in plain.items() if SCAN_FLOP.match(c["master"]) and name not in seen]
-    if loose:
-        faults.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+    tied = 0
+    for name in loose:
+        if name in spare_flops:
+            flop_faults = spare_flop_faults(design, masters, plain[name])
+            faults += flop_faults
+            tied += not flop_faults
+    unlisted = [name for name in loose if name not in spare_flops]
+    if unlisted:
+        faults.append(f"{len(unlisted)} scan flops are on no chain, such as {unlisted[0]}")
+    spare_off = len(loose) - len(unlisted)
     longest = max(len(orders) for orders in members.values())
     report.item("scan chains", not faults,
-                f"{len(members)} chains, {len(seen)} flops, longest {longest} (limit {CHAIN_LIMIT})", faults)
+                f"{len(members)} chains, {len(seen)} flops, longest {longest} (limit {CHAIN_LIMIT}); "
+                f"{spare_off} spare flops off the chains, {tied} with SE/SI/D tied and QN open", faults)
+
+
+def spare_area(spares, masters):
+    return sum(masters[s["master"]]["size"][0] * masters[s["master"]]["size"][1]
+               for s in spares if s["master"] in masters)
+
+
+def check_spares(report, level, design, masters, spares):
+    if isinstance(spares, ReadError):
+        raise spares
+    dbu = design["dbu"]
+    plain = plain_components(design)
+    faults = []
+
+    # List against the DEF
+    listed = {}
+    for spare in spares:
+        if spare["name"] in listed:
+            faults.append(f"{spare['name']} is listed twice")
+        listed[spare["name"]] = spare
+        component = plain.get(spare["name"])
+        if spare["master"] not in masters:
+            faults.append(f"{spare['name']}: no LEF for {spare['master']}")
+        if component is None:
+            faults.append(f"{spare['name']} is not in the DEF")
+            continue
+        if component["master"] != spare["master"]:
+            faults.append(f"{spare['name']} is a {component['master']} in the DEF, listed as {spare['master']}")
+        if component["origin"] is None:
+            faults.append(f"{spare['name']} is not placed")
+            continue
+        x, y = (value / dbu for value in component["origin"])
+        if abs(x - spare["x"]) > 0.001 + 1e-9 or abs(y - spare["y"]) > 0.001 + 1e-9:
+            faults.append(f"{spare['name']} is at ({x:.3f}, {y:.3f}), listed at ({spare['x']:.3f}, {spare['y']:.3f})")
+        if component["status"] != "FIXED":
+            faults.append(f"{spare['name']} is {component['status']}, not FIXED")
+    for name in sorted(plain):
+        if name.startswith(SPARE_PREFIX) and name not in listed:
+            faults.append(f"{name} is in the DEF but not listed")
+
+    # Groups, tie nets and pins
+    groups = {}
+    for spare in spares:
+        groups.setdefault(spare["group"], []).append(spare)
+    flops = 0
+    for group, members in sorted(groups.items()):
+        ties = [s for s in members if s["master"] in masters and tie_cell(masters[s["master"]])]
+        if len(ties) != 1:
+            faults.append(f"group {group} has {len(ties)} tie cells")
+            continue
+        tie = plain.get(ties[0]["name"])
+        tie_net = None
+        if tie is not None:
+            outputs = [p["name"] for p in masters[tie["master"]]["pins"] if p["direction"] == "OUTPUT"]
+            tie_net = next((design["connections"].get((tie["name"], pin)) for pin in outputs
+                            if (tie["name"], pin) in design["connections"]), None)
+            if tie_net is None:
+                faults.append(f"group {group}: tie cell {tie['name']} drives no net")
+            elif not tie_driven(design, masters, tie_net):
+                faults.append(f"group {group}: tie net {tie_net} has another driver")
+        group_flops = 0
+        for spare in members:
+            if spare is ties[0] or spare["master"] not in masters:
+                continue
+            master = masters[spare["master"]]
+            clocked = has_clock_pin(master)
+            group_flops += clocked
+            if clocked and spare["clock"] == "-":
+                faults.append(f"{spare['name']} is a flop listed without a clock")
+            elif not clocked and spare["clock"] != "-":
+                faults.append(f"{spare['name']} has no clock pin but is listed on {spare['clock']}")
+            component = plain.get(spare["name"])
+            if component is None or tie_net is None or component["master"] != spare["master"]:
+                continue
+            for pin in master["pins"]:
+                if pin["use"] in ("POWER", "GROUND"):
+                    continue
+                net = design["connections"].get((component["name"], pin["name"]))
+                if pin["use"] == "CLOCK":
+                    used = design["nets"].get(net, {}).get("use")
+                    if net is None or net == tie_net:
+                        faults.append(f"{spare['name']}: {pin['name']} is on {net or 'no net'}, not on a clock")
+                    elif net != spare["clock"] and used != "CLOCK":
+                        faults.append(f"{spare['name']}: {pin['name']} is on {net}, listed on {spare['clock']}")
+                elif pin["direction"] == "INPUT":
+                    if net != tie_net:
+                        faults.append(f"{spare['name']}: {pin['name']} is on {net or 'no net'}, "
+                                      f"not on the group's tie net {tie_net}")
+                elif net is not None:
+                    faults.append(f"{spare['name']}: output {pin['name']} drives {net}")
+        flops += group_flops
+        wanted = LEVELS[level]["spare_flops_per_group"]
+        if group_flops < wanted:
+            faults.append(f"group {group} holds {group_flops} flops, at least {wanted} wanted")
+
+    # Count and area
+    low, high = LEVELS[level]["spare_cells"]
+    area_limit = LEVELS[level]["spare_area_um2"]
+    total = spare_area(spares, masters)
+    if not low <= len(spares) <= high:
+        faults.append(f"{len(spares)} spare cells, {low} to {high} wanted")
+    if total > area_limit:
+        faults.append(f"{total:.1f} um2 of spare cells, at most {area_limit:.1f} um2 wanted")
+    figure = (f"{len(spares)} cells (limit {low} to {high}), {flops} flops, {len(groups)} groups, "
+              f"{total:.1f} um2 (limit {area_limit:.1f} um2)")
+    if LEVELS[level]["spare_flops_per_group"]:
+        figure += f", at least {LEVELS[level]['spare_flops_per_group']} flop a group"
+    report.item("spares", not faults, figure, faults)
+
+
+def physical_cell(master):
+    return (master["class"].startswith("CORE SPACER") or "WELLTAP" in master["class"]
+            or "ENDCAP" in master["class"] or "DECAP" in master["name"])
+
+
+# Each group's centre is the middle of the bounding box of its cells as
+# placed in the DEF; a listed cell missing there is left to the spares item.
+def check_spare_distance(report, level, design, masters, spares):
+    if isinstance(spares, ReadError):
+        raise spares
+    dbu = design["dbu"]
+    plain = plain_components(design)
+    boxes = {}
+    for spare in spares:
+        component = plain.get(spare["name"])
+        if component is None or component["origin"] is None or component["master"] not in masters:
+            continue
+        box = footprint(component, masters[component["master"]], dbu)
+        old = boxes.get(spare["group"], box)
+        boxes[spare["group"]] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    if not boxes:
+        raise ReadError("no listed spare cell is placed in the DEF")
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes.values()]
+
+    spare_names = {spare["name"] for spare in spares}
+    distances = []
+    for name, component in plain.items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise ReadError(f"no LEF for {component['master']}")
+        if (component["origin"] is None or master["class"].startswith("BLOCK") or physical_cell(master)
+                or name in spare_names or name.startswith(SPARE_PREFIX)):
+            continue
+        box = footprint(component, master, dbu)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres) ** 0.5 / dbu
+        distances.append((nearest, name, x / dbu, y / dbu))
+    if not distances:
+        raise ReadError("no placed standard cell")
+
+    limit = LEVELS[level]["spare_distance_um"]
+    worst = max(distances)
+    far = sorted((entry for entry in distances if entry[0] > limit), reverse=True)
+    faults = [f"{name} at ({x:.3f}, {y:.3f}) is {distance:.3f} um from the nearest spare group"
+              for distance, name, x, y in far]
+    if len(far) > 10:
+        faults = faults[:9] + [f"{len(far)} cells beyond {limit:.1f} um in all"]
+    figure = (f"{worst[0]:.3f} um at {worst[1]} (limit {limit:.1f} um), {len(distances)} cells, "
+              f"{len(centres)} groups")
+    serdes = [entry for entry in distances if entry[1].startswith(SERDES_BUFFER)]
+    if serdes:
+        farthest = max(serdes)
+        figure += f"; SerDes port buffers {farthest[0]:.3f} um at {farthest[1]} ({len(serdes)} buffers)"
+    elif level != PARTITION:
+        figure += "; no SerDes port buffers (serdes_buffer*) found"
+    report.item("spare distance", not faults, figure, faults)
 
 
 def layer_range(text, layers):
@@ -874,6 +1173,7 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_path", help="placed DEF")
     parser.add_argument("--chains", help="chain list written by the scan stitch")
+    parser.add_argument("--spares", help="spare list written at detailed placement")
     parser.add_argument("--settings", help="the level's flow settings")
     parser.add_argument("--partition-settings", help="the partition's flow settings")
     parser.add_argument("--build", default=os.environ.get("BUILD", str(ROOT / "build")))
@@ -883,6 +1183,7 @@ def main():
     layout = Path(args.build) / args.level / "layout"
     def_path = args.def_path or layout / "3_place.def"
     chain_path = args.chains or layout / "scan_chains.txt"
+    spare_path = args.spares or layout / "spares.txt"
     settings_path = args.settings or ROOT / "flow" / args.level / "settings.tcl"
     partition_path = args.partition_settings or ROOT / "flow" / PARTITION / "settings.tcl"
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -902,11 +1203,15 @@ def main():
         design = read_def(def_path)
         design["sites"] = sites
     except ReadError as error:
-        for name in ("utilization", "keep-outs", "pin sides", "macro orientation", "channels",
-                     "scan chains", "routing layers", "layers in the DEF"):
+        for name in ITEMS:
             report.item(name, False, f"not read: {error}")
         print(f"{report.passed} passed, {report.failed} failed")
         return 1
+
+    try:
+        spares = read_spares(spare_path)
+    except ReadError as error:
+        spares = error
 
     report.guard("utilization", lambda: check_utilization(report, args.level, design, masters))
     report.guard("keep-outs", lambda: check_keepouts(report, args.level, design, masters, settings))
@@ -915,7 +1220,10 @@ def main():
     report.guard("macro orientation", lambda: check_orientation(report, args.level, design, masters, settings,
                                                                 partition_settings))
     report.guard("channels", lambda: check_channels(report, args.level, design, masters, settings))
-    report.guard("scan chains", lambda: check_chains(report, args.level, design, masters, settings, chain_path))
+    report.guard("scan chains", lambda: check_chains(report, args.level, design, masters, settings, chain_path,
+                                                     spares))
+    report.guard("spares", lambda: check_spares(report, args.level, design, masters, spares))
+    report.guard("spare distance", lambda: check_spare_distance(report, args.level, design, masters, spares))
     report.guard("routing layers", lambda: check_layers(report, args.level, design, masters, settings, layers))
     report.guard("layers in the DEF", lambda: check_def_layers(report, args.level, design, layers))
     print(f"{report.passed} passed, {report.failed} failed")

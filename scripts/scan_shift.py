@@ -15,7 +15,14 @@ sys.path.insert(0, str(HERE / "fourstate"))
 from run_fourstate import cell_models  # noqa: E402
 
 SCAN_CELL = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s*|[^()]*?)\s*\)")
+SPARE_PREFIX = "spare_"
+# A partition's spare as a flat netlist names it: the instance, a divider,
+# then the name that the partition's list gives.
+FLAT_SPARE = re.compile(r"^(.+)[/.](spare_[^/.]+)$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "logic"}
 
 # A diagnosis needs this many bits behind the chain to name a length.
@@ -82,6 +89,33 @@ def read_module(netlist, name):
     return ports, instances
 
 
+# Pin to net of every instance; an open pin maps to None.
+def read_connections(netlist, name):
+    text = Path(netlist).read_text()
+    match = re.search(rf"\bmodule\s+{re.escape(name)}\s*\((.*?)\bendmodule\b", text, re.S)
+    if not match:
+        raise CheckError(f"no module {name} in {netlist}")
+    connections = {}
+    for cell, instance, pins in STATEMENT.findall(match.group(1)):
+        if cell in KEYWORDS:
+            continue
+        connections[instance.lstrip("\\")] = {pin: net.strip().lstrip("\\") or None
+                                               for pin, net in CONNECTION.findall(pins)}
+    return connections
+
+
+# Output pins of each cell, from the cell models' port declarations.
+def cell_outputs(models):
+    outputs = {}
+    for model in models:
+        for cell, body in re.findall(r"\bmodule\s+(\w+)\s*\((.*?)\bendmodule\b", Path(model).read_text(), re.S):
+            outputs[cell] = {name.strip() for names in re.findall(r"^\s*output\s+([^;]+);", body, re.M)
+                             for name in names.split(",")}
+    if not outputs:
+        raise CheckError("no cell models read")
+    return outputs
+
+
 def port_width(ports, name):
     for _, width, port in ports:
         if port == name:
@@ -99,9 +133,106 @@ def first_module(netlist):
     return match.group(1)
 
 
+# SPARE LISTS
+def read_spares(path):
+    if not Path(path).is_file():
+        raise CheckError(f"no spare list {path}")
+    spares = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6 or not words[0].startswith(SPARE_PREFIX) or not words[4].isdigit():
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        for value in words[2:4]:
+            try:
+                float(value)
+            except ValueError:
+                raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        spares[words[0].replace("\\", "")] = words[1]
+    if not spares:
+        raise CheckError(f"{path} lists no spare cell")
+    return spares
+
+
+# A tie net has a tie cell on it and no other driver: no port of the module
+# and no output of another cell, nor of a cell whose model is unknown.
+def tied(net, drivers, ties):
+    return net is not None and net in ties and drivers.get(net, set()) <= ties[net]
+
+
+def net_drivers(ports, instances, connections, outputs):
+    drivers = {}
+    ties = {}
+    for direction, width, name in ports:
+        if direction == "output":
+            continue
+        bits = [name]
+        if width:
+            high, low = (int(value) for value in width.strip("[]").split(":"))
+            bits += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+        for bit in bits:
+            drivers.setdefault(bit, set()).add(("port", name))
+    for instance, pins in connections.items():
+        cell = instances.get(instance)
+        known = outputs.get(cell)
+        for pin, net in pins.items():
+            if net is None or known is not None and pin not in known:
+                continue
+            drivers.setdefault(net, set()).add((instance, pin))
+            if known is not None and TIE_CELL.match(cell):
+                ties.setdefault(net, set()).add((instance, pin))
+    return drivers, ties
+
+
+# Listed spare flops stay off the chains, with SE, SI and D on a tie net and
+# QN open.
+def check_spares(label, spares, partition_spares, chains, ports, instances, connections, outputs):
+    problems = []
+    listed = {name for chain in chains for name in chain["flops"]}
+    flops = {}
+    for name, cell in instances.items():
+        if not SCAN_CELL.match(cell):
+            continue
+        flat = FLAT_SPARE.match(name)
+        if name in spares or (flat and flat.group(2) in partition_spares):
+            flops[name] = cell
+    for name, cell in spares.items():
+        if name not in instances:
+            problems.append(f"{label}: listed spare {name} is not in the netlist")
+        elif instances[name] != cell:
+            problems.append(f"{label}: listed spare {name} is a {instances[name]}, listed as {cell}")
+    drivers, ties = net_drivers(ports, instances, connections, outputs)
+    tied_flops = 0
+    for name in sorted(flops):
+        if name in listed:
+            problems.append(f"{label}: spare flop {name} is on a chain")
+            continue
+        pins = connections.get(name, {})
+        faults = []
+        for pin in ("SE", "SI", "D"):
+            net = pins.get(pin)
+            if not tied(net, drivers, ties):
+                faults.append(f"{label}: spare flop {name} {pin} is on {net or 'no net'}, not on a tie net")
+        if pins.get("QN"):
+            faults.append(f"{label}: spare flop {name} QN drives {pins['QN']}")
+        problems += faults
+        tied_flops += not faults
+    gates = sum(1 for name, cell in instances.items()
+                if (name.startswith(SPARE_PREFIX) or FLAT_SPARE.match(name)) and not SCAN_CELL.match(cell))
+    off = len([name for name in flops if name not in listed])
+    if tied_flops == off:
+        seen = f"{off} spare flops off the chains, SE/SI/D tied, outputs open; {gates} spare gates"
+    else:
+        seen = (f"{off} spare flops off the chains, {tied_flops} with SE/SI/D tied and outputs open; "
+                f"{gates} spare gates")
+    return problems, set(flops), seen
+
+
 # Every listed flop must be a scan flop of the netlist, and every scan flop
 # of the netlist must be listed, or a flop shifts from a floating input.
-def check_list_against_netlist(label, chains, instances):
+# Spare flops are left to check_spares.
+def check_list_against_netlist(label, chains, instances, spare_flops=frozenset()):
     problems = []
     listed = set()
     for number, chain in enumerate(chains):
@@ -112,7 +243,8 @@ def check_list_against_netlist(label, chains, instances):
                 problems.append(f"{label} chain {number}: {name} is not in the netlist")
             elif not SCAN_CELL.match(cell):
                 problems.append(f"{label} chain {number}: {name} is a {cell}, not a scan flop")
-    unlisted = sorted(name for name, cell in instances.items() if SCAN_CELL.match(cell) and name not in listed)
+    unlisted = sorted(name for name, cell in instances.items()
+                      if SCAN_CELL.match(cell) and name not in listed and name not in spare_flops)
     for name in unlisted[:5]:
         problems.append(f"{label}: scan flop {name} is on no chain")
     if len(unlisted) > 5:
@@ -337,6 +469,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--partition-netlist", help="netlist of the partition that the top instantiates")
     parser.add_argument("--partition-chains", help="chain list of that partition")
+    parser.add_argument("--spares", help="spare list of the level, written at detailed placement")
+    parser.add_argument("--partition-spares", help="spare list of the partition")
     parser.add_argument("--clock", help="shift clock port (scan_clk, or core_clk in the partition)")
     parser.add_argument("--library", action="append", default=[], help="more model files (the SRAM)")
     parser.add_argument("--cycles", type=int, help="shift cycles, by default twice the longest chain plus 32")
@@ -371,6 +505,7 @@ def main():
             raise CheckError("a partition needs both its netlist and its chain list")
         if args.partition_netlist:
             sources += [args.partition_netlist, args.partition_chains]
+        sources += [path for path in (args.spares, args.partition_spares) if path]
         for source in sources:
             if not Path(source).is_file():
                 raise CheckError(f"no file {source}")
@@ -381,16 +516,45 @@ def main():
         say(f"chain list  {Path(args.chains).resolve()}")
         own_chains = read_chains(args.chains)
         ports, instances = read_module(args.netlist, args.top)
-        problems = check_list_against_netlist(args.top, own_chains, instances)
+        models = cell_models(out)
+        outputs = cell_outputs(models)
+        spares = read_spares(args.spares) if args.spares else {}
+        partition_spares = read_spares(args.partition_spares) if args.partition_spares else {}
+        problems = []
+        seen = []
+        spare_flops = set()
+        for path in (args.spares, None if args.partition_netlist else args.partition_spares):
+            if path:
+                say(f"spare list  {Path(path).resolve()}")
+        if spares or partition_spares:
+            found, spare_flops, line = check_spares(args.top, spares, partition_spares, own_chains, ports, instances,
+                                                    read_connections(args.netlist, args.top), outputs)
+            problems += found
+            seen.append((args.top, line))
+        problems += check_list_against_netlist(args.top, own_chains, instances, spare_flops)
         partition = None
         partition_chains = []
         if args.partition_netlist:
             partition = first_module(args.partition_netlist)
             partition_chains = read_chains(args.partition_chains)
-            _, partition_instances = read_module(args.partition_netlist, partition)
-            problems += check_list_against_netlist(partition, partition_chains, partition_instances)
+            partition_ports, partition_instances = read_module(args.partition_netlist, partition)
             say(f"partition   {Path(args.partition_netlist).resolve()}")
             say(f"chain list  {Path(args.partition_chains).resolve()}")
+            spare_flops = set()
+            if partition_spares:
+                say(f"spare list  {Path(args.partition_spares).resolve()}")
+                found, spare_flops, line = check_spares(
+                    partition, partition_spares, {}, partition_chains, partition_ports, partition_instances,
+                    read_connections(args.partition_netlist, partition), outputs)
+                problems += found
+                seen.append((partition, line))
+            problems += check_list_against_netlist(partition, partition_chains, partition_instances, spare_flops)
+        if not seen:
+            say("spares: no spare list given")
+        elif len(seen) == 1 and seen[0][0] == args.top:
+            say(f"spares: {seen[0][1]}")
+        else:
+            say(f"spares: {' / '.join(f'{label}: {line}' for label, line in seen)}")
         chains, partition_names = port_map(args.top, own_chains, instances, partition, partition_chains)
         if partition_names:
             first = len(own_chains)
@@ -425,7 +589,7 @@ def main():
         if args.partition_netlist:
             lines.append(str(Path(args.partition_netlist).resolve()))
         lines += [str(Path(path).resolve()) for path in args.library]
-        lines += [f"-v {model}" for model in cell_models(out)]
+        lines += [f"-v {model}" for model in models]
         file_list = out / "files.f"
         file_list.write_text("\n".join(lines) + "\n")
 

@@ -20,6 +20,17 @@ HALO_X = 1.08
 HALO_Y = 0.54
 FLOP = ("SDFHx1_ASAP7_75t_R", 1.080)
 LOGIC = ("NAND2x1_ASAP7_75t_R", 0.216)
+SERDES_BUFFER = "BUFx4_ASAP7_75t_L"
+
+# Spare groups are laid row by row at their LEF widths. Six groups line the
+# band between the partitions and the SRAMs and one sits halfway up each logic
+# column, whose logic leaves the group's rows free.
+SPARE_TIE = ("TIELOx1_ASAP7_75t_R", 0.162)
+SPARE_FLOP = ("SDFHx1_ASAP7_75t_R", 1.350)
+SPARE_GATES = [("NAND2x1_ASAP7_75t_R", 0.324, ["A", "B"]), ("INVx1_ASAP7_75t_R", 0.162, ["A"])]
+SPARE_WIDTH = 6.0
+BAND_Y = 22.14
+COLUMN_SPARE_Y = 41.04
 
 
 def dbu(value):
@@ -85,8 +96,63 @@ def west(name, y):
     return pin(name, "INPUT", "M4", 0.15, y, 0.3, 0.024)
 
 
+# SPARE GROUPS
+def spare_group(group, centre_x, centre_y, gates, flops=2):
+    cells = [(f"spare_g{group:02d}_tie", SPARE_TIE)]
+    cells += [(f"spare_g{group:02d}_ff{index}", SPARE_FLOP) for index in range(flops)]
+    for index in range(gates):
+        master, width, _ = SPARE_GATES[index % len(SPARE_GATES)]
+        cells.append((f"spare_g{group:02d}_gate{index}", (master, width)))
+    rows = 1
+    used = 0.0
+    for _, (_, width) in cells:
+        if used + width > SPARE_WIDTH:
+            rows += 1
+            used = 0.0
+        used += width
+    left = round((centre_x - SPARE_WIDTH / 2) / SITE) * SITE
+    bottom = round((centre_y - rows * ROW / 2) / ROW) * ROW
+    placed = []
+    x, y = left, bottom
+    for cell_name, (master, width) in cells:
+        if x + width > left + SPARE_WIDTH:
+            x, y = left, y + ROW
+        placed.append({"name": cell_name, "master": master, "x": round(x, 3), "y": round(y, 3), "group": group})
+        x += width
+    return placed
+
+
+def spare_lines(spares):
+    components = [f"    - {s['name']} {s['master']} + FIXED ( {dbu(s['x'])} {dbu(s['y'])} ) N ;" for s in spares]
+    listed = ["# name master x y group clock"]
+    listed += [f"{s['name']} {s['master']} {s['x']:.3f} {s['y']:.3f} {s['group']} "
+               f"{'core_clk' if s['master'] == SPARE_FLOP[0] else '-'}" for s in spares]
+    return components, listed
+
+
+# Every input of a group's gates and flops sits on its tie net, each flop's
+# clock on core_clk, and outputs stay open. The moved pin, if any, is left
+# off its tie net.
+def spare_nets(spares, moved=None, clock_pins=()):
+    inputs = {master: pins for master, _, pins in SPARE_GATES}
+    inputs[SPARE_FLOP[0]] = ["D", "SE", "SI"]
+    ties = {}
+    clocks = list(clock_pins)
+    for spare in spares:
+        tie = ties.setdefault(spare["group"], [f"( spare_g{spare['group']:02d}_tie L )"])
+        if spare["master"] == SPARE_FLOP[0]:
+            clocks.append(f"( {spare['name']} CLK )")
+        pins = inputs.get(spare["master"], [])
+        tie += [f"( {spare['name']} {pin} )" for pin in pins if (spare["name"], pin) != moved]
+    nets = [f"    - spare_g{group:02d}_tie_net {' '.join(pins)} + USE SIGNAL ;"
+            for group, pins in sorted(ties.items())]
+    nets.append(f"    - core_clk {' '.join(clocks)} + USE CLOCK ;")
+    return nets
+
+
 def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intruder=False,
-               serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None, column_logic=True):
+               serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None, column_logic=True,
+               spare_gates=80, drop_group=None, stray_flop=False, spare_si_moved=False, garbage_net=False):
     srams = sram_places(sram_shift)
     if sram_turn is not None:
         x, y, _ = srams[sram_turn]
@@ -101,12 +167,24 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
     for number, (x, y, orient) in enumerate(srams):
         components.append(f"    - g_pair\\[{number}\\].u_ram.u_sram fakeregfile_64x64 + FIXED "
                           f"( {dbu(x)} {dbu(y)} ) {orient} ;")
+    spares = []
+    for group in range(6):
+        spares += spare_group(group, DIE[0] * (2 * group + 1) / 12, BAND_Y, spare_gates)
+    for pair in range(2):
+        centre = (srams[2 * pair][0] + SRAM[0] + srams[2 * pair + 1][0]) / 2
+        spares += spare_group(6 + pair, centre, COLUMN_SPARE_Y, spare_gates)
+    spares = [spare for spare in spares if spare["group"] != drop_group]
+    spare_rows = {spare["y"] for spare in spares if spare["group"] >= 6}
+
     # Cells fill the rows under the SRAMs, west to east. The crowded case wraps
     # round and stacks them, which legality would refuse but this check allows.
     y = GROUP_HEIGHT + 1.08
     x = 0.0
     cells = [(f"scan_flop_{index}", FLOP) for index in range(flops)]
     cells += [(f"logic_{index}", LOGIC) for index in range(logic)]
+    cells += [(f"serdes_buffer{index}", (SERDES_BUFFER, 0.432)) for index in range(2)]
+    if stray_flop:
+        cells.append(("stray_flop", FLOP))
     for cell_name, (master, width) in cells:
         if x + width > DIE[0]:
             x = 0.0
@@ -124,6 +202,8 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
         count = 0
         while y + ROW <= DIE[1] + 1e-9:
             x = -(-left // SITE) * SITE
+            if round(y, 3) in spare_rows:
+                x = right
             while x + 0.324 <= right + 1e-9:  # NAND2x1 is 0.324 um wide in its LEF
                 components.append(f"    - column_{pair}_{count} {LOGIC[0]} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
                 count += 1
@@ -154,13 +234,22 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
                      "END BLOCKAGES"]
     if garbage:
         text.append("PLACEMENTHINT everything fine ;")
+    spare_components, spare_list = spare_lines(spares)
+    components += spare_components
     text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     text += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
     text += blockages
     text += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
              f"      + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 {dbu(DIE[1])} ) ;", "END SPECIALNETS"]
-    text += ["NETS 0 ;", "END NETS", "END DESIGN"]
+    moved = ("spare_g00_ff0", "SI") if spare_si_moved else None
+    nets = spare_nets(spares, moved, ["( PIN core_clk )"])
+    functional = ["( logic_0 Y )", "( logic_1 A )"] + (["( spare_g00_ff0 SI )"] if spare_si_moved else [])
+    nets.append(f"    - n_logic_0 {' '.join(functional)} + USE SIGNAL ;")
+    if garbage_net:
+        nets.append("    - n_logic_1 ( logic_2 Y ) logic_3 A + USE SIGNAL ;")
+    text += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
     (OUT / f"{name}.def").write_text("\n".join(text) + "\n")
+    (OUT / f"{name}.spares").write_text("\n".join(spare_list) + "\n")
 
     chain_lines = ["# chain order instance inversion"]
     half = max(1, flops // 2) if flops < 500 else flops - 3
@@ -168,6 +257,47 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
         chain = 0 if index < half else 1
         order = index if chain == 0 else index - half
         chain_lines.append(f"{chain} {order} scan_flop_{index} {(order + 1) % 2}")
+    (OUT / f"{name}.chains").write_text("\n".join(chain_lines) + "\n")
+
+
+# PARTITION
+# A partition of four lanes with logic over the whole core and four spare
+# groups, to hold the partition's own spare targets.
+def write_group_case(name, flopless_group=None):
+    width, height = GROUP_WIDTH, GROUP_HEIGHT
+    text = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN ilkn_lane_group ;",
+            f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {dbu(width)} {dbu(height)} ) ;"]
+    for index in range(int(height // ROW)):
+        text.append(f"ROW ROW_{index} asap7sc7p5t 0 {dbu(index * ROW)} {'N' if index % 2 == 0 else 'FS'} "
+                    f"DO {int(width // SITE)} BY 1 STEP {dbu(SITE)} 0 ;")
+
+    spares = []
+    for group, (x, y) in enumerate([(12.5, 5.0), (37.5, 5.0), (12.5, 15.0), (37.5, 15.0)]):
+        flops = 0 if group == flopless_group else 1
+        spares += spare_group(group, x, y, 71 - flops, flops)
+    components = [f"    - scan_flop_{index} {FLOP[0]} + PLACED ( {dbu(2.0 + 12.0 * index)} {dbu(9.99)} ) N ;"
+                  for index in range(4)]
+    for index in range(200):
+        x = round((0.27 + (index % 20) * 2.43) / SITE) * SITE
+        y = (1 + (index // 20) * 7) * ROW
+        components.append(f"    - logic_{index} {LOGIC[0]} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+    spare_components, spare_list = spare_lines(spares)
+    components += spare_components
+    pins = [pin("serdes_data[0]", "INPUT", "M5", 5.0, 0.15, 0.024, 0.3),
+            pin("rx_clk[1]", "INPUT", "M5", 18.0, 0.15, 0.024, 0.3),
+            pin("core_clk", "INPUT", "M5", 25.0, height - 0.15, 0.024, 0.3),
+            pin("scan_in[0]", "INPUT", "M5", 30.0, height - 0.15, 0.024, 0.3),
+            pin("scan_out[0]", "OUTPUT", "M5", 31.0, height - 0.15, 0.024, 0.3)]
+    nets = spare_nets(spares, clock_pins=["( PIN core_clk )"])
+    text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+    text += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    text += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
+             f"      + ROUTED M5 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 {dbu(height)} ) ;", "END SPECIALNETS"]
+    text += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
+    (OUT / f"{name}.def").write_text("\n".join(text) + "\n")
+    (OUT / f"{name}.spares").write_text("\n".join(spare_list) + "\n")
+    chain_lines = ["# chain order instance inversion"]
+    chain_lines += [f"0 {index} scan_flop_{index} {(index + 1) % 2}" for index in range(4)]
     (OUT / f"{name}.chains").write_text("\n".join(chain_lines) + "\n")
 
 
@@ -182,11 +312,20 @@ def main():
     write_case("turned", sram_turn=1)
     write_case("channel", sram_shift=12.5)
     write_case("empty_column", column_logic=False)
-    write_case("long_chain", flops=504)
+    # The long chain's flops take the band's logic out, or their area alone
+    # would fail the top's utilization.
+    write_case("long_chain", flops=504, logic=0)
     write_case("m8_pin", egress_layer="M8")
     write_case("unreadable", garbage=True)
+    write_case("unreadable_net", garbage_net=True)
     write_case("blocked_rows", under_rows="hard")
     write_case("soft_rows", under_rows="soft")
+    write_case("stray_flop", stray_flop=True)
+    write_case("spare_si", spare_si_moved=True)
+    write_case("far_group", drop_group=6)
+    write_case("many_spares", spare_gates=92)
+    write_group_case("group_good")
+    write_group_case("group_flopless", flopless_group=3)
     settings = (HERE / "top_settings.tcl").read_text()
     (OUT / "top_settings_m8.tcl").write_text(settings.replace("M2-M7", "M2-M8"))
 

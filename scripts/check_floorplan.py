@@ -22,6 +22,10 @@ LEVELS = {
         "spare_area_um2": 50.0,
         "spare_flops_per_group": 1,
         "spare_distance_um": 15.0,
+        "spare_clock_roots": {
+            **{rf"^g_lane\[{lane}\]\.u_lane\.u_clock_mux\.u_mux$": 2 for lane in range(6)},
+            r"^port core_clk$": 2,
+        },
     },
     "ilkn_rx": {
         "utilization_pct": 52.0,
@@ -34,15 +38,18 @@ LEVELS = {
         "spare_area_um2": 90.0,
         "spare_flops_per_group": 0,
         "spare_distance_um": 20.0,
+        "spare_clock_roots": {r"^u_core_clock_mux\.u_mux$": 2, r"^u_reg_clock_mux\.u_mux$": 2},
     },
 }
 PARTITION = "ilkn_lane_group"
 CHANNEL_LIMIT_UM = 12.0
 CHAIN_LIMIT = 500
 ITEMS = ["utilization", "keep-outs", "pin sides", "macro orientation", "channels", "scan chains", "spares",
-         "spare distance", "routing layers", "layers in the DEF"]
+         "spare distance", "spare clocks", "routing layers", "layers in the DEF"]
 SCAN_FLOP = re.compile(r"^SDFH")
 TIE_CELL = re.compile(r"^TIE(LO|HI)")
+CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 SPARE_PREFIX = "spare_"
 SERDES_BUFFER = "serdes_buffer"
 
@@ -1116,6 +1123,148 @@ def check_spare_distance(report, level, design, masters, spares):
     report.item("spare distance", not faults, figure, faults)
 
 
+# SPARE CLOCKS
+class TraceFault(Exception):
+    pass
+
+
+def net_drivers(design, masters, net_name):
+    drivers = []
+    for component_name, pin_name in design["nets"][net_name]["pins"]:
+        if component_name == "*":
+            continue
+        if component_name == "PIN":
+            port = design["pins"].get(pin_name)
+            if port is None:
+                raise ReadError(f"net {net_name} names port {pin_name}, which the DEF does not list")
+            if port["direction"] is None:
+                raise ReadError(f"port {pin_name} has no direction")
+            if port["direction"] == "INPUT":
+                drivers.append((None, pin_name))
+            continue
+        component = design["components"].get(component_name)
+        if component is None:
+            raise ReadError(f"net {net_name} names {component_name}, which the DEF does not list")
+        master = masters.get(component["master"])
+        if master is None:
+            raise ReadError(f"no LEF for {component['master']}")
+        pin = next((p for p in master["pins"] if p["name"] == pin_name), None)
+        if pin is None:
+            raise ReadError(f"{component['master']} has no pin {pin_name}")
+        if pin["direction"] in ("OUTPUT", "INOUT") and pin["use"] not in ("POWER", "GROUND"):
+            drivers.append((component, pin_name))
+    return drivers
+
+
+def clock_input(component, master):
+    if CLOCK_GATE.match(master["name"]):
+        pins = [p["name"] for p in master["pins"] if p["use"] == "CLOCK"]
+    else:
+        pins = [p["name"] for p in master["pins"]
+                if p["direction"] == "INPUT" and p["use"] not in ("POWER", "GROUND")]
+    if len(pins) != 1:
+        raise ReadError(f"{master['name']} has {len(pins)} clock inputs, one wanted")
+    return pins[0]
+
+
+# A root is named "port NAME" or by its instance, without the DEF's escapes;
+# the clock gates passed on the way come back with it.
+def trace_clock(design, masters, net_name):
+    seen = []
+    gates = []
+    while True:
+        plain = net_name.replace("\\", "")
+        if net_name in seen:
+            raise TraceFault(f"the trace loops at net {plain}")
+        seen.append(net_name)
+        if net_name not in design["nets"]:
+            raise TraceFault(f"net {plain} is not in the NETS section")
+        drivers = net_drivers(design, masters, net_name)
+        if not drivers:
+            raise TraceFault(f"net {plain} has no driver")
+        if len(drivers) > 1:
+            raise TraceFault(f"net {plain} has {len(drivers)} drivers")
+        component, pin_name = drivers[0]
+        if component is None:
+            return "port " + pin_name.replace("\\", ""), gates
+        name = component["name"].replace("\\", "")
+        master = masters[component["master"]]
+        if CLOCK_GATE.match(master["name"]):
+            gates.append(name)
+        elif not CLOCK_BUFFER.match(master["name"]):
+            return name, gates
+        pin_name = clock_input(component, master)
+        net_name = design["connections"].get((component["name"], pin_name))
+        if net_name is None:
+            raise TraceFault(f"{name} {pin_name} is unconnected")
+
+
+def pattern_name(pattern):
+    return pattern.strip("^$").replace("\\", "")
+
+
+def check_spare_clocks(report, level, design, masters, spares):
+    if isinstance(spares, ReadError):
+        raise spares
+    plain = plain_components(design)
+    faults = []
+    roots = {}
+    gated = 0
+    broken = 0
+    for spare in spares:
+        master = masters.get(spare["master"])
+        if master is None or not has_clock_pin(master):
+            continue
+        component = plain.get(spare["name"])
+        if component is None:
+            faults.append(f"{spare['name']} is not in the DEF")
+            broken += 1
+            continue
+        if component["master"] not in masters:
+            raise ReadError(f"no LEF for {component['master']}")
+        clock_pins = [p["name"] for p in masters[component["master"]]["pins"] if p["use"] == "CLOCK"]
+        if len(clock_pins) != 1:
+            faults.append(f"{spare['name']}: {component['master']} has {len(clock_pins)} clock pins")
+            broken += 1
+            continue
+        net_name = design["connections"].get((component["name"], clock_pins[0]))
+        if net_name is None:
+            faults.append(f"{spare['name']}: {clock_pins[0]} is unconnected")
+            broken += 1
+            continue
+        try:
+            root, gates = trace_clock(design, masters, net_name)
+        except TraceFault as fault:
+            faults.append(f"{spare['name']}: {fault}")
+            broken += 1
+            continue
+        if gates:
+            faults.append(f"{spare['name']} is gated by {', '.join(gates)} below {root}")
+            gated += 1
+            continue
+        roots[root] = roots.get(root, 0) + 1
+    if not roots and not faults:
+        raise ReadError("the spare list holds no flop")
+
+    # Minimum counts
+    shortfalls = []
+    for pattern, minimum in LEVELS[level]["spare_clock_roots"].items():
+        matched = [root for root in roots if re.search(pattern, root)]
+        count = sum(roots[root] for root in matched)
+        if count < minimum:
+            name = matched[0] if len(matched) == 1 else pattern_name(pattern)
+            shortfalls.append(f"{name} has {count} spare flop{'' if count == 1 else 's'}, at least {minimum}")
+    faults = shortfalls + faults
+
+    flops = sum(roots.values())
+    figure = f"{flops} flops on {len(roots)} clock{'' if len(roots) == 1 else 's'}"
+    if roots:
+        figure += ": " + ", ".join(f"{root} {count}" for root, count in sorted(roots.items()))
+    if gated or broken:
+        figure += f"; {gated} gated, {broken} not traced"
+    report.item("spare clocks", not faults, figure, faults)
+
+
 def layer_range(text, layers):
     match = re.fullmatch(r"(\w+)-(\w+)", text.strip())
     if not match or match.group(1) not in layers or match.group(2) not in layers:
@@ -1224,6 +1373,7 @@ def main():
                                                      spares))
     report.guard("spares", lambda: check_spares(report, args.level, design, masters, spares))
     report.guard("spare distance", lambda: check_spare_distance(report, args.level, design, masters, spares))
+    report.guard("spare clocks", lambda: check_spare_clocks(report, args.level, design, masters, spares))
     report.guard("routing layers", lambda: check_layers(report, args.level, design, masters, settings, layers))
     report.guard("layers in the DEF", lambda: check_def_layers(report, args.level, design, layers))
     print(f"{report.passed} passed, {report.failed} failed")

@@ -225,9 +225,9 @@ proc place_spare_groups {targets templates keepouts limit margin pad_sites band_
   set groups {}
   set group 0
   foreach target $targets {
-    lassign $target x y kind
+    lassign $target x y kind clock
     lappend groups [list $kind [spare_group $block $group [dict get $templates $kind] \
-      [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $pad $radius]]
+      [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $pad $radius] $clock]
     incr group
   }
 
@@ -261,12 +261,13 @@ proc place_spare_groups {targets templates keepouts limit margin pad_sites band_
     lassign [lindex $cells $worst_index] name x y
     puts [format "spare group %d added at %s, %.1f um from the nearest" $group $name [expr {$worst / $dbu}]]
     set kind [expr {$y < $band_top * $dbu ? "band" : "standard"}]
-    lappend groups [list $kind [spare_group $block $group [dict get $templates $kind] $x $y $pad $radius]]
+    lappend groups [list $kind [spare_group $block $group [dict get $templates $kind] $x $y $pad $radius] {}]
     incr group
   }
 
-  # Each flop joins the clock of the nearest register, so that the tree
-  # builder gives it a leaf like any other sink.
+  # A flop joins the clock net that its target names, or else the clock of
+  # the nearest register, so that the tree builder gives it a leaf like any
+  # other sink.
   set sources [spare_clock_sources $block]
   set ::spare_groups $groups
   set count 0
@@ -275,7 +276,14 @@ proc place_spare_groups {targets templates keepouts limit margin pad_sites band_
   foreach entry $groups {
     foreach inst [lindex $entry 1] {
       set master [$inst getMaster]
-      if {[$master isSequential]} {
+      if {[$master isSequential] && [lindex $entry 2] ne ""} {
+        set net [$block findNet [lindex $entry 2]]
+        if {$net eq "NULL"} {
+          error "no clock net [lindex $entry 2] for [$inst getName]"
+        }
+        [$inst findITerm CLK] connect $net
+        incr flops
+      } elseif {[$master isSequential]} {
         lassign [$inst getLocation] x y
         set best {}
         foreach source $sources {

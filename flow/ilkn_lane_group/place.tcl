@@ -53,17 +53,23 @@ if {$step eq "detailed"} {
   improve_placement
 
   # SPARE CELLS
-  # The grid covers the core, and the register block gets groups of its
-  # own. The core_clk pin's rows stay free for the lane tap buffer.
+  # One grid column a lane, whose flops take that lane's clock, and groups
+  # on core_clk at the register block. The core_clk pin's rows stay free
+  # for the lane tap buffer.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  lassign $spare_grid columns rows
+  set rows $spare_grid_rows
   set targets {}
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      lappend targets [list [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / $dbu}] \
-        [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / $dbu}] standard]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set mux [$block findInst [format $lane_prefix $lane]$clock_mux_name]
+    if {$mux eq "NULL"} {
+      set mux [$block findInst [string map {[ \\[ ] \\]} [format $lane_prefix $lane]]$clock_mux_name]
+    }
+    set lane_clock [[[$mux findITerm Y] getNet] getName]
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend targets [list [expr {([$core xMin] + ($lane + 0.5) * [$core dx] / $lanes) / $dbu}] \
+        [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / $dbu}] standard $lane_clock]
     }
   }
   set sum_x 0.0
@@ -79,7 +85,8 @@ if {$step eq "detailed"} {
   }
   for {set group 0} {$group < $spare_register_groups} {incr group} {
     set offset [expr {($group - ($spare_register_groups - 1) / 2.0) * 6.0}]
-    lappend targets [list [expr {$sum_x / $count / $dbu + $offset}] [expr {$sum_y / $count / $dbu}] standard]
+    lappend targets [list [expr {$sum_x / $count / $dbu + $offset}] [expr {$sum_y / $count / $dbu}] standard \
+      $core_clock]
   }
   set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
   set pin_box [[lindex [[$block findBTerm $core_clock] getBPins] 0] getBBox]

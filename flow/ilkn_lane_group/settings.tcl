@@ -55,10 +55,10 @@ set place_seed 1
 set setup_margin 0
 
 # SPARE CELLS
-# A 5 x 5 grid keeps every cell within 12.4 um of a group centre, and two
-# more groups stand at the register block. Group sizes and the area budget
-# are derived in the plan ("Spare cells").
-set spare_grid {5 5}
+# One column of four groups a lane keeps every cell within 13.2 um of a
+# group centre, and two more groups stand at the register block. Group
+# sizes and the area budget are derived in the plan ("Spare cells").
+set spare_grid_rows 4
 set spare_register_groups 2
 set spare_distance 15.0
 set spare_margin 1.5                 ;# um kept below the distance target when groups are added

@@ -337,8 +337,10 @@ if {$step eq "detailed"} {
     }
   }
   for {set group 0} {$group < $spare_register_groups} {incr group} {
-    set offset [expr {($group - ($spare_register_groups - 1) / 2.0) * 6.0}]
-    lappend targets [list [expr {$sum_x / $count / $dbu + $offset}] [expr {$sum_y / $count / $dbu}] register]
+    set offset_x [expr {($group % 3 - 1) * 6.0}]
+    set offset_y [expr {($group / 3 - ($spare_register_groups - 1) / 6) * 4.0}]
+    lappend targets [list [expr {$sum_x / $count / $dbu + $offset_x}] [expr {$sum_y / $count / $dbu + $offset_y}] \
+      register]
   }
   place_spare_groups $targets $spare_templates $keepouts $spare_distance $spare_margin $spare_pad_sites \
     [expr {double($group_bottom) / $dbu}]

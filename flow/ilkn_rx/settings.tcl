@@ -136,13 +136,13 @@ set pre_cts_margin_ps 30            ;# read by the constraints before the tree
 
 # SPARE CELLS
 # Grid points over the strip, dropped where they fall in an SRAM or its
-# keep-out, three groups of two flops at the register port and the top's
+# keep-out, six groups of two flops at the register port and the top's
 # registers, and small groups without flops along the SerDes band. The
 # sizes are derived in the plan ("Spare cells").
 set spare_pitch_x 26.0
 set spare_strip_rows {102.0 116.0 129.0}   ;# um, grid rows of the strip
 set spare_band_pitch 34.0            ;# um along the SerDes band
-set spare_register_groups 3
+set spare_register_groups 6
 set spare_register_pattern {^u_(register_port|top_registers)\.}
 set spare_distance 20.0
 set spare_margin 2.0
@@ -200,7 +200,10 @@ set register_tap_buffer BUFx6f_ASAP7_75t_L
 set sram_gate_pattern {\.u_ram\.u_(read|write)_gate\.u_icg$}
 set sram_cluster_gap 15.0            ;# um between clusters of SRAM clock gates
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 40               ;# ps at SS ahead of the top's registers, within the skew bound
+# A lead of 40 ps left the core_clk skew at 105 ps with the spare cells in.
+# At 25 ps it is under 95 ps, for about 900 more hold cells at the SRAM
+# inputs and the registers they feed (runs/base-2.0.rst).
+set sram_clock_lead 25               ;# ps at SS ahead of the top's registers
 set sram_gate_cell ICGx2_ASAP7_75t_L
 set hold_margin 8
 set hold_pad_cell HB2xp67_ASAP7_75t_R

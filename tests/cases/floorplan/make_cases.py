@@ -29,6 +29,10 @@ SPARE_TIE = ("TIELOx1_ASAP7_75t_R", 0.162)
 SPARE_FLOP = ("SDFHx1_ASAP7_75t_R", 1.350)
 SPARE_GATES = [("NAND2x1_ASAP7_75t_R", 0.324, ["A", "B"]), ("INVx1_ASAP7_75t_R", 0.162, ["A"])]
 SPARE_WIDTH = 6.0
+CLOCK_MUX = ("AO22x2_ASAP7_75t_R", 0.540)
+CLOCK_BUFFER = ("BUFx4_ASAP7_75t_R", 0.378)
+CLOCK_INVERTER = ("INVx2_ASAP7_75t_R", 0.216)
+CLOCK_GATE = ("ICGx1_ASAP7_75t_R", 0.972)
 BAND_Y = 22.14
 COLUMN_SPARE_Y = 41.04
 
@@ -122,37 +126,111 @@ def spare_group(group, centre_x, centre_y, gates, flops=2):
     return placed
 
 
-def spare_lines(spares):
+def spare_lines(spares, clocks):
     components = [f"    - {s['name']} {s['master']} + FIXED ( {dbu(s['x'])} {dbu(s['y'])} ) N ;" for s in spares]
     listed = ["# name master x y group clock"]
-    listed += [f"{s['name']} {s['master']} {s['x']:.3f} {s['y']:.3f} {s['group']} "
-               f"{'core_clk' if s['master'] == SPARE_FLOP[0] else '-'}" for s in spares]
+    listed += [f"{s['name']} {s['master']} {s['x']:.3f} {s['y']:.3f} {s['group']} {clocks.get(s['name'], '-')}"
+               for s in spares]
     return components, listed
 
 
-# Every input of a group's gates and flops sits on its tie net, each flop's
-# clock on core_clk, and outputs stay open. The moved pin, if any, is left
-# off its tie net.
-def spare_nets(spares, moved=None, clock_pins=()):
+# Every input of a group's gates and flops sits on its tie net and outputs
+# stay open. The moved pin, if any, is left off its tie net.
+def spare_nets(spares, moved=None):
     inputs = {master: pins for master, _, pins in SPARE_GATES}
     inputs[SPARE_FLOP[0]] = ["D", "SE", "SI"]
     ties = {}
-    clocks = list(clock_pins)
     for spare in spares:
         tie = ties.setdefault(spare["group"], [f"( spare_g{spare['group']:02d}_tie L )"])
-        if spare["master"] == SPARE_FLOP[0]:
-            clocks.append(f"( {spare['name']} CLK )")
         pins = inputs.get(spare["master"], [])
         tie += [f"( {spare['name']} {pin} )" for pin in pins if (spare["name"], pin) != moved]
-    nets = [f"    - spare_g{group:02d}_tie_net {' '.join(pins)} + USE SIGNAL ;"
+    return [f"    - spare_g{group:02d}_tie_net {' '.join(pins)} + USE SIGNAL ;"
             for group, pins in sorted(ties.items())]
-    nets.append(f"    - core_clk {' '.join(clocks)} + USE CLOCK ;")
-    return nets
+
+
+# CLOCK TREES
+# Each root drives one buffer, or two inverters, and two leaf buffers, which
+# take the root's spare flops in turn. A gated flop gets a clock gate of its
+# own on its leaf. The first net carries the source pins as given, so that a
+# port net can reach other cells too.
+def clock_tree(net, source_pins, flops, inverters=False, gated=()):
+    cells = []
+    nets = []
+    stages = [("inverter", CLOCK_INVERTER)] * 2 if inverters else [("buffer", CLOCK_BUFFER)]
+    pins = list(source_pins)
+    net_name = net
+    for index, (kind, master) in enumerate(stages):
+        cell = f"clock_{kind}_{net}_{index}"
+        cells.append((cell, master))
+        nets.append(f"    - {net_name} {' '.join(pins)} ( {cell} A ) + USE CLOCK ;")
+        pins = [f"( {cell} Y )"]
+        net_name = f"{net}_stage_{index}"
+    leaves = [f"clock_leaf_{net}_{index}" for index in range(2)]
+    nets.append(f"    - {net_name} {' '.join(pins)} {' '.join(f'( {leaf} A )' for leaf in leaves)} + USE CLOCK ;")
+    sinks = {leaf: [] for leaf in leaves}
+    for index, flop in enumerate(flops):
+        leaf = leaves[index % 2]
+        if flop in gated:
+            gate = f"clock_gate_{flop}"
+            cells.append((gate, CLOCK_GATE))
+            sinks[leaf].append(f"( {gate} CLK )")
+            nets.append(f"    - {flop}_gated_clock ( {gate} GCLK ) ( {flop} CLK ) + USE CLOCK ;")
+        else:
+            sinks[leaf].append(f"( {flop} CLK )")
+    for leaf in leaves:
+        cells.append((leaf, CLOCK_BUFFER))
+        nets.append(f"    - {leaf}_net ( {leaf} Y ) {' '.join(sinks[leaf])} + USE CLOCK ;")
+    return cells, nets
+
+
+# The top's spare flops in the logic columns take the register clock and
+# the band's the core clock, as the flow gives the nearest register's clock.
+# A short register clock keeps only its first flop.
+def top_clocks(spares, register_flops=None, gated=()):
+    flops = [s for s in spares if s["master"] == SPARE_FLOP[0]]
+    register = [s["name"] for s in flops if s["group"] >= 6][:register_flops]
+    core = [s["name"] for s in flops if s["name"] not in register]
+    cells = [("u_core_clock_mux.u_mux", CLOCK_MUX), ("u_reg_clock_mux.u_mux", CLOCK_MUX)]
+    nets = ["    - core_clk ( PIN core_clk ) ( u_core_clock_mux.u_mux A1 ) + USE CLOCK ;",
+            "    - reg_clk ( PIN reg_clk ) ( u_reg_clock_mux.u_mux A1 ) + USE CLOCK ;"]
+    for net, mux, names, inverters in (("core_clock", "u_core_clock_mux.u_mux", core, False),
+                                       ("reg_clock", "u_reg_clock_mux.u_mux", register, True)):
+        tree_cells, tree_nets = clock_tree(net, [f"( {mux} Y )"], names, inverters, gated)
+        cells += tree_cells
+        nets += tree_nets
+    clocks = {name: "core_clock" for name in core}
+    clocks.update({name: "reg_clock" for name in register})
+    return cells, nets, clocks
+
+
+# The partition's spare flops go in turn to six lane clock muxes, as many as
+# the real partition has, and to core_clk, which also feeds each mux's test
+# input. The case's four lane columns do not limit the clock muxes.
+def group_clocks(spares, lanes=6):
+    flops = [s["name"] for s in spares if s["master"] == SPARE_FLOP[0]]
+    muxes = [f"g_lane\\[{lane}\\].u_lane.u_clock_mux.u_mux" for lane in range(lanes)]
+    cells = [(mux, CLOCK_MUX) for mux in muxes]
+    nets = []
+    clocks = {}
+    for root in range(lanes + 1):
+        names = flops[root::lanes + 1]
+        if root < lanes:
+            net = f"lane_{root}_clock"
+            source = [f"( {muxes[root]} Y )"]
+        else:
+            net = "core_clk"
+            source = ["( PIN core_clk )"] + [f"( {mux} B1 )" for mux in muxes]
+        tree_cells, tree_nets = clock_tree(net, source, names, inverters=root % 2 == 1)
+        cells += tree_cells
+        nets += tree_nets
+        clocks.update({name: net for name in names})
+    return cells, nets, clocks
 
 
 def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intruder=False,
                serdes_x=43.0, egress_layer="M5", garbage=False, under_rows=None, column_logic=True,
-               spare_gates=80, drop_group=None, stray_flop=False, spare_si_moved=False, garbage_net=False):
+               spare_gates=80, drop_group=None, stray_flop=False, spare_si_moved=False, garbage_net=False,
+               register_flops=None, gated=()):
     srams = sram_places(sram_shift)
     if sram_turn is not None:
         x, y, _ = srams[sram_turn]
@@ -175,6 +253,7 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
         spares += spare_group(6 + pair, centre, COLUMN_SPARE_Y, spare_gates)
     spares = [spare for spare in spares if spare["group"] != drop_group]
     spare_rows = {spare["y"] for spare in spares if spare["group"] >= 6}
+    clock_cells, clock_nets, clocks = top_clocks(spares, register_flops, gated)
 
     # Cells fill the rows under the SRAMs, west to east. The crowded case wraps
     # round and stacks them, which legality would refuse but this check allows.
@@ -183,6 +262,7 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
     cells = [(f"scan_flop_{index}", FLOP) for index in range(flops)]
     cells += [(f"logic_{index}", LOGIC) for index in range(logic)]
     cells += [(f"serdes_buffer{index}", (SERDES_BUFFER, 0.432)) for index in range(2)]
+    cells += clock_cells
     if stray_flop:
         cells.append(("stray_flop", FLOP))
     for cell_name, (master, width) in cells:
@@ -234,7 +314,7 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
                      "END BLOCKAGES"]
     if garbage:
         text.append("PLACEMENTHINT everything fine ;")
-    spare_components, spare_list = spare_lines(spares)
+    spare_components, spare_list = spare_lines(spares, clocks)
     components += spare_components
     text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     text += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
@@ -242,7 +322,7 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
     text += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
              f"      + ROUTED M9 1600 + SHAPE STRIPE ( 20000 0 ) ( 20000 {dbu(DIE[1])} ) ;", "END SPECIALNETS"]
     moved = ("spare_g00_ff0", "SI") if spare_si_moved else None
-    nets = spare_nets(spares, moved, ["( PIN core_clk )"])
+    nets = spare_nets(spares, moved) + clock_nets
     functional = ["( logic_0 Y )", "( logic_1 A )"] + (["( spare_g00_ff0 SI )"] if spare_si_moved else [])
     nets.append(f"    - n_logic_0 {' '.join(functional)} + USE SIGNAL ;")
     if garbage_net:
@@ -262,8 +342,8 @@ def write_case(name, flops=6, logic=400, sram_shift=0.0, sram_turn=None, intrude
 
 # PARTITION
 # A partition of four lanes with logic over the whole core and four spare
-# groups, to hold the partition's own spare targets.
-def write_group_case(name, flopless_group=None):
+# groups of five flops, to hold the partition's own spare targets.
+def write_group_case(name, flopless_group=None, flops_per_group=5):
     width, height = GROUP_WIDTH, GROUP_HEIGHT
     text = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN ilkn_lane_group ;",
             f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {dbu(width)} {dbu(height)} ) ;"]
@@ -273,7 +353,7 @@ def write_group_case(name, flopless_group=None):
 
     spares = []
     for group, (x, y) in enumerate([(12.5, 5.0), (37.5, 5.0), (12.5, 15.0), (37.5, 15.0)]):
-        flops = 0 if group == flopless_group else 1
+        flops = 0 if group == flopless_group else flops_per_group
         spares += spare_group(group, x, y, 71 - flops, flops)
     components = [f"    - scan_flop_{index} {FLOP[0]} + PLACED ( {dbu(2.0 + 12.0 * index)} {dbu(9.99)} ) N ;"
                   for index in range(4)]
@@ -281,14 +361,20 @@ def write_group_case(name, flopless_group=None):
         x = round((0.27 + (index % 20) * 2.43) / SITE) * SITE
         y = (1 + (index // 20) * 7) * ROW
         components.append(f"    - logic_{index} {LOGIC[0]} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
-    spare_components, spare_list = spare_lines(spares)
+    # Clock cells share one row clear of the logic, the scan flops and the spares.
+    clock_cells, clock_nets, clocks = group_clocks(spares)
+    x = 1.08
+    for cell_name, (master, width) in clock_cells:
+        components.append(f"    - {cell_name} {master} + PLACED ( {dbu(x)} {dbu(40 * ROW)} ) N ;")
+        x = round(x + width + 2 * SITE, 3)
+    spare_components, spare_list = spare_lines(spares, clocks)
     components += spare_components
     pins = [pin("serdes_data[0]", "INPUT", "M5", 5.0, 0.15, 0.024, 0.3),
             pin("rx_clk[1]", "INPUT", "M5", 18.0, 0.15, 0.024, 0.3),
             pin("core_clk", "INPUT", "M5", 25.0, height - 0.15, 0.024, 0.3),
             pin("scan_in[0]", "INPUT", "M5", 30.0, height - 0.15, 0.024, 0.3),
             pin("scan_out[0]", "OUTPUT", "M5", 31.0, height - 0.15, 0.024, 0.3)]
-    nets = spare_nets(spares, clock_pins=["( PIN core_clk )"])
+    nets = spare_nets(spares) + clock_nets
     text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     text += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
     text += ["SPECIALNETS 1 ;", "    - VDD ( * VDD ) + USE POWER",
@@ -324,6 +410,8 @@ def main():
     write_case("spare_si", spare_si_moved=True)
     write_case("far_group", drop_group=6)
     write_case("many_spares", spare_gates=92)
+    write_case("spare_clock_short", register_flops=1)
+    write_case("spare_clock_gated", gated=("spare_g02_ff1",))
     write_group_case("group_good")
     write_group_case("group_flopless", flopless_group=3)
     settings = (HERE / "top_settings.tcl").read_text()

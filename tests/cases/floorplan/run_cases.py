@@ -7,7 +7,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 CHECK = HERE.parents[2] / "scripts" / "check_floorplan.py"
 ITEMS = ["utilization", "keep-outs", "pin sides", "macro orientation", "channels",
-         "scan chains", "spares", "spare distance", "routing layers", "layers in the DEF"]
+         "scan chains", "spares", "spare distance", "spare clocks", "routing layers", "layers in the DEF"]
 TOP = ("ilkn_rx", "top_settings.tcl")
 GROUP = ("ilkn_lane_group", "group_settings.tcl")
 
@@ -33,11 +33,16 @@ CASES = [
     ("stray_flop", *TOP, ["scan chains"]),
     # The moved SI is off the tie net too, which the spares item holds.
     ("spare_si", *TOP, ["scan chains", "spares"]),
-    # Without the list no group is known, so the distance cannot be taken.
-    ("no_spares", *TOP, ["scan chains", "spares", "spare distance"]),
+    # Without the list no group is known, so neither the distance nor the
+    # spare flops' clocks can be taken.
+    ("no_spares", *TOP, ["scan chains", "spares", "spare distance", "spare clocks"]),
     ("far_group", *TOP, ["spare distance"]),
     ("many_spares", *TOP, ["spares"]),
+    ("spare_clock_short", *TOP, ["spare clocks"]),
+    ("spare_clock_gated", *TOP, ["spare clocks"]),
     ("group_good", *GROUP, []),
+    # The flopless group's neighbours still give each partition clock two
+    # spare flops.
     ("group_flopless", *GROUP, ["spares"]),
 ]
 SHARED_DEF = {"no_chains": "good", "wide_layers": "good", "no_spares": "good"}
@@ -64,7 +69,7 @@ def main():
         good = (failed == sorted(expected) and len(failed) + len(passed) == len(ITEMS)
                 and (result.returncode != 0) == bool(expected))
         wrong += not good
-        print(f"{'ok   ' if good else 'WRONG'} {case:<14} exit {result.returncode}, failed: {', '.join(failed) or 'none'}")
+        print(f"{'ok   ' if good else 'WRONG'} {case:<17} exit {result.returncode}, failed: {', '.join(failed) or 'none'}")
     print(f"{len(CASES) - wrong} cases as expected, {wrong} not")
     return 1 if wrong else 0
 

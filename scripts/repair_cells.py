@@ -27,6 +27,7 @@ STAGE_LOGS = {"2_gplace": "2_gplace.log", "3_place": "3_place.log", "4_cts": "4_
 COLUMNS = ["placement, deliberate", "placement, design repair", "placement, timing repair",
            "clock tree", "global route", "routed"]
 
+SPARE_PREFIX = "spare_"
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|ASYNC)")
 TIE = re.compile(r"^TIE")
@@ -717,7 +718,7 @@ def build_report(args):
     if matched < 0.9 * len(synth):
         raise InputError(f"only {matched} of {len(synth)} synthesized cells are in the floorplan DEF")
     added = sorted(name for name, (master, _) in final.items()
-                   if REPEATER.match(master) and name not in synth)
+                   if REPEATER.match(master) and name not in synth and not name.startswith(SPARE_PREFIX))
     if not added:
         raise InputError("no added buffers, inverters or delay cells in final.def")
     added_set = set(added)
@@ -850,12 +851,15 @@ def render(args, layout, synth, masters, area, stage_cells, first_def, log_count
     placed_area = sum(area(stage_cells["5_2_route"][name][0]) for name in placed)
     tap_area = sum(area(stage_cells["5_2_route"][name][0]) for name in taps)
     kept = [name for name in placed if name in synth]
-    other_added = [name for name in placed if name not in synth and not REPEATER.match(final[name][0])]
+    spares = [name for name in placed if name.startswith(SPARE_PREFIX)]
+    other_added = [name for name in placed if name not in synth and not name.startswith(SPARE_PREFIX)
+                   and not REPEATER.match(final[name][0])]
     added_area = sum(cell["area"] for cell in cells)
     other_area = sum(area(final[name][0]) for name in other_added)
     kept_area = sum(area(final[name][0]) for name in kept)
-    if len(kept) + len(other_added) + len(cells) != len(placed):
-        raise InputError("placed cells do not add up to kept, added repeaters and other added cells")
+    spare_area = sum(area(final[name][0]) for name in spares)
+    if len(kept) + len(other_added) + len(cells) + len(spares) != len(placed):
+        raise InputError("placed cells do not add up to kept, added repeaters, other added cells and spares")
 
     out.append("Totals")
     out.append("------")
@@ -867,6 +871,7 @@ def render(args, layout, synth, masters, area, stage_cells, first_def, log_count
         ["  taken out by repair or remapping", len(synth_std) - len(kept), ""],
         ["added buffers, inverters and delay cells", len(cells), f"{added_area:.1f}"],
         ["added logic (remapped cones, scan gates, lockup)", len(other_added), f"{other_area:.1f}"],
+        ["spare cells, not counted as repair", len(spares), f"{spare_area:.1f}"],
         ["placed cells at routing, taps and fill apart", len(placed), f"{placed_area:.1f}"],
         ["taps", len(taps), f"{tap_area:.1f}"],
         ["placed cells and taps", len(placed) + len(taps), f"{placed_area + tap_area:.1f}"],

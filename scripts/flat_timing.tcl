@@ -188,8 +188,11 @@ foreach line [split $annotation \n] {
     lappend missing "$name (driver not found)"
     continue
   }
-  set net [get_nets -of_objects $driver]
-  if {[crosses_boundary $driver $net]} {
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] == 0} {
+    # an open output, such as a spare cell's
+    lappend no_load $name
+  } elseif {[crosses_boundary $driver $net]} {
     incr boundary
   } elseif {[load_count $net] == 0} {
     lappend no_load $name

@@ -168,17 +168,17 @@ def classify(design, clock_cells):
     return {name: units.get(name, "other") for name in cells}
 
 
-# Cells named in the second column of a record (kind, instance, master),
-# drawn over their unit. A name that the DEF lacks stops the picture.
+# Spare cells from the flow's list (name master x y group clock), drawn
+# over their unit. A name that the DEF lacks stops the picture.
 def read_marked(path, cells):
     names = []
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
-        if not words or words[0] == "redirected":
+        if not words or words[0].startswith("#"):
             continue
-        if len(words) != 3:
+        if len(words) != 6:
             fail(f"{path}:{number}: cannot parse '{line}'")
-        name = words[1].replace("\\", "")
+        name = words[0].replace("\\", "")
         if name not in cells:
             fail(f"{path}:{number}: {name} is not a cell of the DEF")
         names.append(name)
@@ -238,7 +238,7 @@ def draw(design, args):
             trunk_layer.insert(design["cells"][name].enlarged(1.2))
         if args.mark:
             marked = read_marked(args.mark, design["cells"])
-            marked_layer = layer(0x00c8a0, 0x004030, text=f"cells of the ECO ({len(marked)})")
+            marked_layer = layer(0x00c8a0, 0x004030, text=f"spare cells ({len(marked)})")
             for name in marked:
                 marked_layer.insert(design["cells"][name].enlarged(0.6))
         caption = [f"{design['name']}: placement", f"from {os.path.basename(args.def_file)}",
@@ -310,7 +310,7 @@ def main():
     parser.add_argument("output", metavar="OUTPUT.png")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and block LEFs")
     parser.add_argument("--congestion", metavar="REPORT", help="draw this global-route congestion report instead")
-    parser.add_argument("--mark", metavar="RECORD", help="draw the cells of this ECO record on top")
+    parser.add_argument("--mark", metavar="SPARES", help="draw the cells of this spare list on top")
     args = parser.parse_args()
     start = time.time()
     draw(read_design(args), args)

@@ -6,6 +6,7 @@ module deskew_lane
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_mode,      // holds the checks off
 
   input  logic                word_valid,
   input  logic [WORD_W-1:0]   word_data,
@@ -285,25 +286,28 @@ module deskew_lane
     advance_before <= advance;
   end
 
-  // The checks wait for the first reset, because the state is arbitrary
-  // before it. The flop has no other load and leaves no cell in the netlist.
+  // The checks wait for a reset, because the state is arbitrary before the
+  // first one and after a scan shift. The flop has no other load and leaves
+  // no cell in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (reset)
       checks_armed <= 1'b1;
   end
 
-  staging_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  staging_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     !(word_valid && staged_valid && !attempt));
 
-  head_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  head_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     head_valid == (write_pointer != read_pointer));
 
-  behind_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  behind_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     advanced_last || advance_before || behind_valid == behind_stored);
 
-  single_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  single_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     !(lane_advance && (flush_lane || discard || advanced_last || advance_before || !head_valid)));
 
 endmodule

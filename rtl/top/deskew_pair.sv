@@ -6,6 +6,7 @@ module deskew_pair
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   test_mode,      // holds the checks off
   input  logic                   test_enable,
   input  logic                   even_cycle,
 
@@ -48,6 +49,7 @@ module deskew_pair
   ) u_lane_a (
     .clk           (clk),
     .reset         (reset),
+    .test_mode     (test_mode),
     .word_valid    (word_valid[0]),
     .word_data     (word_data[0]),
     .word_ctrl     (word_ctrl[0]),
@@ -77,6 +79,7 @@ module deskew_pair
   ) u_lane_b (
     .clk           (clk),
     .reset         (reset),
+    .test_mode     (test_mode),
     .word_valid    (word_valid[1]),
     .word_data     (word_data[1]),
     .word_ctrl     (word_ctrl[1]),
@@ -129,16 +132,19 @@ module deskew_pair
   );
 
   // CHECKS
-  // The checks wait for the first reset, because the state is arbitrary
-  // before it. The flop has no other load and leaves no cell in the netlist.
+  // The checks wait for a reset, because the state is arbitrary before the
+  // first one and after a scan shift. The flop has no other load and leaves
+  // no cell in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (reset)
       checks_armed <= 1'b1;
   end
 
-  one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  one_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     !(read_request[0] && read_request[1]));
 
 endmodule

@@ -240,6 +240,7 @@ module ilkn_rx
     ) u_pair (
       .clk           (core_clock),
       .reset         (core_reset),
+      .test_mode     (test_mode),
       .test_enable   (scan_en),
       .even_cycle    (even_cycle),
       .word_valid    ({lane_valid[LANE_B], lane_valid[LANE_A]}),
@@ -279,6 +280,7 @@ module ilkn_rx
   lane_aligner u_aligner (
     .clk           (core_clock),
     .reset         (core_reset),
+    .test_mode     (test_mode),
     .lane_enable   (lane_enable),
     .lane_up       (lane_up),
     .row_word      (row_word),

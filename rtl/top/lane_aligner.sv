@@ -4,6 +4,7 @@ module lane_aligner
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_mode,      // holds the checks off
 
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] lane_up,
@@ -131,16 +132,19 @@ module lane_aligner
   end
 
   // CHECKS
-  // The checks wait for the first reset, because the state is arbitrary
-  // before it. The flop has no other load and leaves no cell in the netlist.
+  // The checks wait for a reset, because the state is arbitrary before the
+  // first one and after a scan shift. The flop has no other load and leaves
+  // no cell in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (reset)
       checks_armed <= 1'b1;
   end
 
-  decision_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1)
+  decision_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     advance |-> aligned && quiet == 2'd0 && !flush);
 
 endmodule

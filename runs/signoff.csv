@@ -14,10 +14,10 @@ ilkn_lane_group,synth_cells,23174
 ilkn_lane_group,timed_endpoints,24566
 ilkn_lane_group,wire_length_um,130711
 ilkn_rx,bench_line_rate_pct,100
-ilkn_rx,cell_area_um2,4174.31
+ilkn_rx,cell_area_um2,4410.99
 ilkn_rx,core_area_um2,46924.8
 ilkn_rx,die_area_um2,46924.8
-ilkn_rx,excepted_endpoints,184
+ilkn_rx,excepted_endpoints,186
 ilkn_rx,exceptions,22
 ilkn_rx,hold_slack_ns,0.008274
 ilkn_rx,max_delays_ns,0.95
@@ -26,18 +26,4 @@ ilkn_rx,power_mw,104.798
 ilkn_rx,setup_slack_ns,0.041386
 ilkn_rx,synth_cells,21276
 ilkn_rx,timed_endpoints,27827
-ilkn_rx,wire_length_um,572308
-ilkn_rx_eco,bench_line_rate_pct,100
-ilkn_rx_eco,cell_area_um2,4210.94
-ilkn_rx_eco,core_area_um2,46924.8
-ilkn_rx_eco,die_area_um2,46924.8
-ilkn_rx_eco,excepted_endpoints,184
-ilkn_rx_eco,exceptions,22
-ilkn_rx_eco,hold_slack_ns,0.005626
-ilkn_rx_eco,max_delays_ns,0.95
-ilkn_rx_eco,period_ns,0.8333
-ilkn_rx_eco,power_mw,104.944
-ilkn_rx_eco,setup_slack_ns,0.032615
-ilkn_rx_eco,synth_cells,21338
-ilkn_rx_eco,timed_endpoints,27927
-ilkn_rx_eco,wire_length_um,585954
+ilkn_rx,wire_length_um,585093

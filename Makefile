@@ -290,5 +290,16 @@ test-clock-report:
 	grep -q "^FAIL  gray g_lane\[0\].u_lane.u_elastic_buffer.read_gray\[2\] .*reaches 0 first synchronizer stages" $(CLOCK_REPORT_DIR)/gray_detour.out
 	grep -q "^3 passed, 3 failed" $(CLOCK_REPORT_DIR)/gray_detour.out
 
+# SPARE CELL TABLE
+# The integration notes' list of spare cells, from the spare lists and the
+# placed DEFs of this build. SPARE_SOURCE names the build in the table.
+SPARE_SOURCE ?= the build of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: spare-table
+spare-table: $(GROUP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
+	python3 scripts/spare_table.py --partition $(GROUP_LAYOUT)/spares.txt --top $(TOP_LAYOUT)/spares.txt \
+	  --partition-def $(GROUP_LAYOUT)/3_place.def --top-def $(TOP_LAYOUT)/3_place.def \
+	  --source "$(SPARE_SOURCE)" --out doc/spares.rst
+
 # HAND-OFF
 include handoff.mk

@@ -262,6 +262,144 @@ asked for.
      - Equivalence of the ECO'd top against the patched RTL; testbench
        lane_loss writes 0xFFFFFFFF to 0x001 and reads 0x1 back.
 
+Release 2.0: the lane-loss registers in the RTL and spare cells
+--------------------------------------------------------------
+
+The plan for release 2.0 was reviewed by reading, against the requirements
+and the plan as it stood, before the spare cells were placed (B1 to B5).
+The spare plan and the lane-loss logic as the plan places it in the design
+were then reviewed by a reviewer who had no part in them and read only the
+requirements and the plan (P1 to P9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Spare scan flops stay off the chains, and the floorplan check and
+       the scan-shift run fail on any scan flop on no chain, so every
+       layout with spares fails both.
+     - high
+     - The flow lists every spare (spares.txt). Both checks accept a
+       listed flop off the chains only with scan enable, scan input and
+       data on its group's tie net and its output open, and still fail on
+       any other unchained scan flop.
+     - Floorplan cases stray_flop, spare_si and no_spares; scan-shift
+       cases tiny_stray, tiny_spare_si and a missing list (make
+       test-floorplan, make test-scan-shift).
+   * - B2
+     - The top's 816 SerDes port buffers stand in a band 90 um from the
+       strip. With groups kept out of the band, each of them misses the
+       20 um distance target.
+     - high
+     - Ten flop-less groups stand along the band, 34.3 um apart.
+     - The floorplan check's spare distance item, which shows the band's
+       buffers apart (15.7 um on the routed top).
+   * - B3
+     - The bench of release 1.1 differs from the merged bench, so the lock
+       check and the release run fail from the merge on.
+     - high
+     - The locked bench is the frozen bench with the lane-loss bench patch
+       applied, and the first commit of release 2.0 applies both patches.
+     - Sign-off's lock, design and bench checks (CI and make signoff).
+   * - B4
+     - The partition stood at 56.8% of a fixed core against 58%, about
+       90 um2. Five hundred spare cells take 62 to 78 um2 and leave little
+       for hold cells.
+     - medium
+     - Partition spares are sized from the distance target, one flop a
+       group, at most 50 um2, and utilization is measured at placement.
+     - The floorplan check's utilization and spares items at placement
+       (CI) and on the routed partition (make signoff).
+   * - B5
+     - The four-state runs read the synthesized netlists, which hold no
+       spare cell, so a statement of what they saw of the spares would
+       claim coverage that never ran.
+     - low
+     - The plan says so and names scan shift, gate simulation and
+       equivalence as the runs on the final netlists that see the spares.
+     - Plan, "Spare cells"; scan shift prints what it saw of the spares.
+   * - P1
+     - A spare flop took the clock of its nearest register. A grid column
+       on the boundary of two lanes gave one lane's flops to the other,
+       and 12 of 27 flops took core_clk from wherever they stood.
+     - medium
+     - One column of groups for each lane, whose flops take that lane's
+       clock, and the register-block groups on core_clk.
+     - The floorplan check's spare clocks item: at least two ungated
+       spare flops on every lane clock and core_clk (partition), core_clk
+       and reg_clk (top); cases spare_clock_short and spare_clock_gated.
+   * - P2
+     - A register change of the lane-loss kind needs about 25 flops at the
+       register port, and three two-flop groups stood there.
+     - low
+     - Six two-flop groups stand at the top's registers. A larger change
+       takes flops from the grid groups around them.
+     - Integration notes, "Spare cells"; the spare table.
+   * - P3
+     - Spare cells give cells, not tracks. A change with wires across the
+       SRAM cuts can still move many nets, as release 1.3 did.
+     - medium
+     - None in this release. A metal-only rehearsal on a copy of the
+       routed top was not run.
+     - Open item in the README.
+   * - P4
+     - One tie cell drives 21 to 27 inputs of its group. A fanout limit
+       under that would fail every group.
+     - low
+     - None needed: the tie nets are constant, and sign-off judges their
+       slew, capacitance and fanout with the rest.
+     - Sign-off's electrical check on both levels.
+   * - P5
+     - A used spare flop becomes a functional flop off the chains, which
+       breaks full scan and the spare list, and joining it to a chain
+       flips that chain's inversion.
+     - medium
+     - The integration notes give the steps: update the spare list, and
+       either join the flop to a chain with its new inversion or list it
+       as a functional flop off the chains.
+     - Scan-shift run on the changed netlist with the updated chain and
+       spare lists.
+   * - P6
+     - The plan named only scan shift, gate simulation and equivalence as
+       runs that see the spares, though timing, slew, the clock reports,
+       DRC and LVS all judge them as placed.
+     - low
+     - The plan lists every run on the final layouts. The floorplan check
+       runs in CI on the placed partition, where the spares stand, and
+       the spares are fixed once listed.
+     - Plan, "Spare cells"; CI's floorplan check.
+   * - P7
+     - The plan said the ALIGN_LOST set term taps no net of the decision
+       loop, and also that it loads the three cluster flags.
+     - medium
+     - The plan now says that the set term adds one gate load to each of
+       those flops and none to a combinational net of the loop. The
+       loop's slack must stay within 10 ps of release 1.1's.
+     - The flow's decision path report (6_final_decision.rpt) and
+       sign-off's slack check; runs/base-2.0.rst.
+   * - P8
+     - The effect of resets and enable changes on LANES_LOST and
+       ALIGN_LOST was not in the plan.
+     - low
+     - None needed in the plan: the Interface note ("Lane-loss record")
+       gives the rule for each reset and for enable changes.
+     - Testbench registers run: lane_loss and the loss resets, checked on
+       every ALIGN_STATUS read; E1 to E9 above.
+   * - P9
+     - The Freeze section said the ECO's patches apply unchanged, while
+       the registers are now in the RTL, so a rebuild of the ECO from
+       this tree would add them twice.
+     - low
+     - The ECO left the build with release 2.0; release 1.3 is rebuilt
+       from its own commit (5bef90d).
+     - Plan, "Lane-loss registers"; make signoff from a clean checkout.
+
 Status
 ------
 
@@ -284,14 +422,20 @@ Status
   in every cycle of rx reset (6588959).
 - R13: the first synthesis set the partition at 77.76 x 99.36 um.
 
-- E1 to E4 and E7 to E9: the ECO's bench (the locked bench with
-  eco/lanes_lost/bench.patch) runs lane_loss, loss_resets and
-  loss_clock_stop inside its register run, and passes on the patched RTL and
-  in gate simulation of the ECO'd netlist (runs/eco-lanes-lost.rst). E4 is
-  checked at RTL without chains; the scan-shift simulation covers the
-  chains of the routed netlist.
-- E5 and E6: the ECO's path reports at placement, global route and routing,
-  and its sign-off, in runs/eco-lanes-lost.rst.
+- E1 to E4 and E7 to E9: the bench runs lane_loss, loss_resets and
+  loss_clock_stop inside its register run. Releases 1.2 and 1.3 ran them as
+  the ECO's bench on the patched RTL; from release 2.0 they are part of the
+  bench and pass on the RTL and in gate simulation of both levels
+  (runs/release-2.0.rst). E4 is checked at RTL without chains; the
+  scan-shift simulation covers the chains of the routed netlists.
+- E5 and E6: the ECO's path reports in runs/eco-lanes-lost.rst; from
+  release 2.0 the logic is timed with the rest of the top.
+- B1 to B5 and P1, P4, P6, P7: make test-floorplan and make test-scan-shift
+  pass with every new failure case, and the floorplan check, scan shift
+  and sign-off pass on the release layouts (runs/release-2.0.rst). P7: the
+  decision path from the cluster flags to the read pointers keeps +102.9
+  ps at SS in the flow's final report (release 1.1: +96.6 ps).
+- P3 stays open: no metal-only rehearsal was run.
 
 The reference model's tests (``tests/test_model.py``) decode the lane vectors
 with both bit orders and check the lock, scrambler and CRC32 rules. They

@@ -147,15 +147,18 @@ addr    name            type  reset        meaning
 0x004   ALIGN_ERRORS    RC    0            alignment errors, 16 bits
 0x005   ALIGN_COUNT     RC    0            times egress_aligned has risen, 16 bits
 0x006   SCRATCH         RW    0            32 bits, no effect
-0x007   LANES_LOST      W1C   0            bit L: lane L was lost (ECO, release 1.2)
+0x007   LANES_LOST      W1C   0            bit L: lane L was lost (from release 1.2)
 ======  ==============  ====  ===========  ==========================================
 
-ALIGN_STATUS bit 1 is ALIGN_LOST (W1C, reset 0), added with LANES_LOST by the
-lane-loss ECO of release 1.2. Bit 0 stays read-only, and a write to it has
-no effect. In release 1.1 and earlier, bit 1 and address 0x007 read 0.
+ALIGN_STATUS bit 1 is ALIGN_LOST (W1C, reset 0), added with LANES_LOST in
+release 1.2. Bit 0 stays read-only, and a write to it has no effect. In
+release 1.1 and earlier, bit 1 and address 0x007 read 0. Releases 1.2 and
+1.3 made both registers as an ECO on release 1.1's layout, and from release
+2.0 they are part of the RTL. Their behaviour is the same in every release
+that has them.
 
-Lane-loss record (ECO)
-~~~~~~~~~~~~~~~~~~~~~~
+Lane-loss record
+~~~~~~~~~~~~~~~~
 
 LANES_LOST and ALIGN_LOST let firmware see which lanes dropped since it
 last looked, and whether alignment was lost in between, with two reads in

@@ -493,12 +493,29 @@ judges no crosstalk, and with that buffering off the 2.5:1 outline routes
 Freeze
 ~~~~~~
 
-The RTL is frozen at 6588959, the last commit that changed rtl/. It makes
-each lane take the meta-frame length in every cycle of rx reset, after the
-bench showed that two writes with the lane clocks stopped left the old
-length. From the freeze, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message and here. None has
-been made since. A half-word interface between the partitions and the top,
+The RTL was first frozen at 6588959, which makes each lane take the
+meta-frame length in every cycle of rx reset, after the bench showed that
+two writes with the lane clocks stopped left the old length. From a freeze,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message and here.
+
+The freeze moved once, to e370bb4 (release 2.0). That commit folds the
+lane-loss registers (LANES_LOST and ALIGN_LOST, the change that the
+Interface note specifies for release 1.2) into the top's RTL and the
+matching register test into the bench. Releases 1.2 and 1.3 carried the
+change as an ECO on release 1.1's signed top, and the ECO's patches apply
+unchanged.
+
+One more change followed, in the top's simulation checks alone. Gate
+simulation of the partition's routed netlist under the top's RTL failed the
+registers run: the bench shifts random data through the chains in test
+mode, and the deskew staging check fired on the shifted state, during the
+shift and at the first clock edge after test mode, before any reset. The
+checks of deskew_lane, deskew_pair and lane_aligner now hold off in test
+mode and wait for a reset after it, as they already waited for the first
+reset. Synthesis gives the same netlist before and after the change.
+
+A half-word interface between the partitions and the top,
 which would have halved the lane wires across the strip, was tried for the
 2.5:1 outline and not adopted: it left the worst cut through an SRAM at
 1.04 of its tracks (1.05 with full words), because lane words are a small
@@ -618,6 +635,94 @@ routed layout. On the final layout the top's logic density is 32.5%, and
 logic at that density or more. The widest plain channel is 11.88 um, a
 band under the SRAMs that holds less, which is why the SRAMs stand no
 higher. The gaps between clusters are 11.9 um.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later change can be made
+on metal alone. Each group holds what the lane-loss change used most
+(24 flops, inverters and buffers, NOR, OR and AND-OR gates, and six delay
+cells for hold), one tie cell for the group's inputs, and nothing else:
+
+=============  =====  ==========================================================  ========
+group          cells  contents                                                    um2
+=============  =====  ==========================================================  ========
+partition      11     SDFHx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, 2 INVx1,  1.17
+                      BUFx2, HB1xp67, TIELOx1
+top            13     SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AO22x1,         1.37
+                      2 INVx1, BUFx2, BUFx4, HB2xp67, TIELOx1
+top registers  14     the top group with a second SDFHx1                          1.74
+SerDes band    6      BUFx2, BUFx4, 2 INVx1, HB2xp67, TIELOx1                      0.38
+=============  =====  ==========================================================  ========
+
+The library has no 2:1 mux, so AO22x1 with one of the inverters serves as
+one. The delay cells are those that hold repair uses at each level.
+
+Sizes follow the distance target, every placed standard cell within 15 um
+(partition) or 20 um (top) of a group's centre:
+
+- The partition's core (84.5 x 89.6 um) takes one column of four groups
+  for each lane, so that a lane's spare flops sit in its own column. Each
+  grid cell is 14.1 x 22.4 um, whose corners lie 13.2 um from its centre,
+  which leaves 1.8 um for the group's own size and its place on free sites.
+  Two more groups stand at the register block. That is 26 groups, 286
+  cells and 30.3 um2, within the 50 um2 that the partition's fixed outline
+  leaves beside hold cells (56.8% routed in release 1.1 against 58%).
+- At the top, 2% of release 1.1's 27,965 placed cells is about 560. Grid
+  points stand every 24.5 um along three rows of the strip (102, 116 and
+  129 um), and a point in an SRAM or its keep-out is dropped. Six groups
+  of two flops stand at the register port and the top's registers, because
+  a register change (such as the lane-loss change, with 25 flops) lands
+  there.
+- The top's 816 SerDes port buffers lie in the band under the partitions,
+  90 um from the strip. Ten flop-less groups stand along the band, 34.3 um
+  apart, so that a buffer is at most 17.1 um from one along the band.
+- A last pass adds a group at any standard cell still more than 2 um inside
+  the target from every group (1.5 um in the partition), which covers the
+  rows at the north edge between SRAM clusters.
+
+Groups are placed after detailed placement by ``flow/common/spares.tcl``,
+which queries the free sites of each row and puts each cell on the free
+site nearest its group's point, one site clear of its neighbours; a
+legalization pass then moves a cell only where its pins would meet a
+supply strap. No placed cell moves. Groups stay out of the trunk's rows
+above the partitions, the SRAMs with their halo and the rows above them,
+the rows at the core_clk pin where the tree's mux (top) or lane tap buffer
+(partition) goes, and the decision fence.
+
+Every input of a group is tied to its tie cell and every output is left
+open. The gates are dont_touch, so that repair and the tree builder leave
+them. The flops are not: a dont_touch sink stops the tree builder. They
+are fixed in place once listed, and no repair sizes them, since they start
+and end no timed path. A flop's clock pin joins a clock at placement, so
+that the tree gives it a leaf like any other sink: in the partition, the
+clock of its lane's column (the lane's clock mux output), or core_clk at
+the register block; at the top, the clock of the nearest register (core_clk
+or reg_clk). A tied clock pin would leave the flop unclocked, which
+check_setup reports and sign-off's constrained check fails. The cost is 26
+clock sinks a partition and about 50 at the top, under 1% of the sinks.
+The spare flops join no scan chain, with scan enable, scan input and data
+on the tie net.
+
+The flow writes ``spares.txt`` beside each layout (name, cell, place,
+group, and each flop's clock net at placement). The floorplan check
+requires every listed flop off the chains with its inputs tied and its
+output open, fails on any other unchained scan flop, and judges the count,
+area and distance targets, the SerDes band's buffers shown apart. The
+scan-shift run applies the same rule to the routed netlists and says what
+it saw of the spares. The floorplan check also traces each spare flop's
+clock to its root through the tree and requires at least two ungated spare
+flops on every lane clock and on core_clk in the partition, and on core_clk
+and reg_clk at the top. CI runs the check on the placed partition, where
+the spares already stand.
+
+The four-state runs read the synthesized netlists, which hold no spare
+cell, so they say nothing about them. Scan shift and sign-off's gate
+simulation and equivalence are the runs on the final netlists that see the
+spare logic itself. Every run on the final layouts includes the spare cells
+as placed and wired cells: timing, slew, capacitance and fanout (a group's
+tie net holds 21 to 27 inputs), the clock reports, DRC, LVS and the power
+and drop runs.
 
 Pins
 ~~~~
@@ -901,17 +1006,18 @@ and what we decided.
 - **Register reads of status.** STATUS and LANES_UP are read through
   synchronizers and lag the lane by up to four core cycles.
 
-Lane-loss ECO (release 1.2)
----------------------------
+Lane-loss registers
+-------------------
 
-Release 1.2 adds LANES_LOST (0x007) and ALIGN_LOST (ALIGN_STATUS bit 1) to
-the top registers, as the Interface note gives them ("Lane-loss record
-(ECO)"). The change comes after sign-off, so it is made as an ECO on the
-signed top of release 1.1. The frozen RTL, bench, constraints and flow stay
-as they are and still rebuild release 1.1. The RTL and bench changes are
-patches in eco/lanes_lost/, applied to a copy under build/. No port of the
-top or of a partition changes, and the partitions, their layouts and their
-views are untouched.
+LANES_LOST (0x007) and ALIGN_LOST (ALIGN_STATUS bit 1) are part of the top
+registers, as the Interface note gives them ("Lane-loss record"). They were
+specified for release 1.2 after release 1.1's sign-off, and releases 1.2
+and 1.3 made them as an ECO on release 1.1's signed top
+(runs/eco-lanes-lost.rst, runs/eco-held-route.rst). Release 2.0 builds them
+from the RTL. No port of the top or of a partition changes, and the
+partitions' RTL is untouched. The ECO's patches, flow and sign-off
+configuration left the build with release 2.0; release 1.3 is rebuilt from
+its own commit (5bef90d).
 
 Logic
 ~~~~~
@@ -927,8 +1033,9 @@ Logic
 - The next value of egress_aligned is the OR of the aligner's aligned flop,
   the start of a row (the armed flop ANDed with the three cluster flags)
   and the egress's started flags. Every term is a flop output one gate
-  level from the OR, so the set term taps flop outputs and no net inside
-  the alignment decision loop.
+  level from the OR. The set term therefore adds one gate load to each of
+  those flops, the three cluster flags of the decision loop among them,
+  and none to a combinational net of the loop.
 - The clear is the top register write decode at 0x007 (or 0x001, bit 1),
   ANDed with the write data. The clear acts first and the set after.
 - The read mux gains address 0x007 and bit 1 of 0x001, so bits 23:0 of the
@@ -946,57 +1053,21 @@ the aligner's and the egress's flops and adds a gate load to each of them,
 among them the three cluster flags of the decision loop (33 ps of margin in
 the budget above, +41 ps of setup slack at SS in release 1.1). The record's
 read path to the core read data is the path of LANES_UP, and the clear comes
-from the register port's decode, like the counters' clears. The ECO lists
-its worst setup and hold paths in every scene at placement, global route and
-after routing, and the loop's slack must not fall below release 1.1's.
+from the register port's decode, like the counters' clears. The loop's
+slack must not fall more than 10 ps below release 1.1's.
 
-Layout
-~~~~~~
+History
+~~~~~~~
 
-- The patch netlist of the 25 new flops is taken from the patched RTL
-  synthesized with the same script: their fan-in cones, cut at flops,
-  partition and SRAM pins and ports, are copied into the routed top under
-  new names (124 cells).
-- The read path is patched by hand. The read data flops keep their cones,
-  and each of the 24 gains an OR with one term, which is 1 only in the
-  decode cycle of a read at 0x007 (or 0x001 for bit 1). Copying the
-  resynthesized cones instead would replace the whole read mux of the 24
-  flops, with the four partitions' read data, and remove the cells it
-  leaves without a load. The hand term is 61 cells and removes none.
-- Every existing cell is locked. A new flop starts beside the register it
-  watches (LANES_UP bit L, egress_aligned), every other new cell at the
-  mean of the pins it connects, and legalization moves only new cells.
-- Each new flop takes its clock from the nearest ungated core_clk leaf
-  buffer within 25 um whose arrival at SS lies within 20 ps of the leaf of
-  the register it watches, without a change to the tree. A leaf takes at
-  most 24 sinks, or 26 where no leaf in reach has room. A far leaf is not
-  an option: wires of 100 um to the new flops raised the leaf slew to
-  139 ps and the core_clk skew to 110 ps in a first trial.
-- Each new flop joins the nearest top chain with room, between two core_clk
-  flops joined directly. The 12 top chains hold 490 or 491 flops of 500,
-  so no chain goes over the limit, and the chain list with each flop's
-  inversion is written again.
-- The new cells are repaired with every standing cell dont-touch: sizes and
-  buffers for slew, setup and hold on the new cells only.
-- The patch's nets are routed on M2 to M5, below the core_clk trunk on M6
-  and M7 that runs beside the new cells. Incremental global and detailed
-  routing lay only the changed nets, and the router may move neighbours.
-- On extracted wires, gates on a path through the patch that keeps less
-  than 10 ps of setup become the LVT cell of the same footprint, standing
-  gates included, which moves no cell and no wire. What still misses is
-  repaired on new cells, with a delay cell for each hold miss, and routed
-  again. Then fill, the final database, extraction, the GDS and the top's
-  views, each a scripted stage with its database saved.
-
-Sign-off
-~~~~~~~~
-
-The ECO'd top has its own sign-off configuration with the top's limits. Its
-[frozen] table starts from release 1.1's signed top layout and keeps ports,
-pins, pin order, outline, placement and the clock tree, with the new flops
-listed as added sinks. Its goals bound the cells added, cells moved and nets
-rerouted, set from this plan before the sign-off run (see the ECO's run
-record for the figures).
+In releases 1.2 and 1.3 the 25 new flops and their cones were copied from
+the patched RTL's synthesis into the routed top, every standing cell was
+locked, and the patch was routed incrementally (release 1.2) or on held
+wiring (release 1.3). Each new cell had to land in a gap of a dense row,
+so the router moved neighbours: release 1.3 rerouted 1,525 nets against
+the 800 that the ECO plan set, and its patch wires took the core_clk skew
+from 97.5 to 98.1 ps at SS. Release 2.0 places the logic with the rest of
+the top and carries spare cells, so that the next change can be made on
+metal alone ("Spare cells").
 
 Verification notes
 ------------------

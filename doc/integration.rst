@@ -11,15 +11,15 @@ notes give what the chip team needs to place, time and power the block
 without its RTL. Port meanings and registers are in the Interface note.
 
 Every layout figure below (outline, pin positions, clock trees, IR drop,
-slack) is from the layouts of the partition's sign-off run 10 (f1a0d93,
-"group 10") and the top's sign-off run 8 (943230d, "top 8"), which release
-1.1 (cde262c) rebuilds, and the clock report and flat timing on them.
-runs/runs.rst lists both runs.
+slack) is from the layouts of release 2.0, judged by the partition's
+sign-off run 15 ("group 15") and the top's sign-off run 13 ("top 13") in
+the release build, and from the clock report and flat timing on them.
+runs/runs.rst lists both runs with their commits.
 
 Outline and pins
 ----------------
 
-In top 8 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
+In top 13 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
 x 90.72 um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3
 (x = 257.232 um) are placed upright (N), u_group_1 (x = 85.848 um) and
 u_group_2 (x = 171.384 um) mirrored (FN), so that their lanes for the middle SRAM
@@ -28,7 +28,7 @@ order of its six lane columns reverses: from west to east the lanes run 0
 to 5, 11 to 6, 17 to 12 and 18 to 23.
 
 ================  ==================================================  =====  ======  ==============================
-interface         ports                                               edge   layers  position in top 8
+interface         ports                                               edge   layers  position in top 13 
 ================  ==================================================  =====  ======  ==============================
 SerDes lane L     rx_clk[L], serdes_data[32L+31:32L],                 south  M3      under lane L's own column,
                   serdes_lock[L], serdes_relock[L]                                    x 3.2 to 339.0 um over all lanes
@@ -60,29 +60,29 @@ Clocks
 
 All four clocks are asynchronous to each other. The 24 rx_clk come from one
 transmitter clock, so they share one rate over time and differ in phase.
-Tree figures are at SS, from the clock report on the top 8 layouts
+Tree figures are at SS, from the clock report on the release 2.0 layouts
 (runs/handoff-clock-report.txt).
 
 =============  ==========  ================  ===================  =========================================
 clock          port        period            source               tree
 =============  ==========  ================  ===================  =========================================
-rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.0 to 6.7 ps from die pin to partition
-                           (805.664 MHz,     each on its own      pin, then at most 190.3 ps insertion and
-                           +/-100 ppm)                            48.8 ps skew inside
-core_clk       core_clk    833.3 ps          chip PLL             195.2 to 211.2 ps to the partition pins,
-                           (1.2 GHz)                              390.1 ps insertion and 97.5 ps skew over
+rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.3 to 8.0 ps from die pin to partition
+                           (805.664 MHz,     each on its own      pin, then at most 189.5 ps insertion and
+                           +/-100 ppm)                            50.7 ps skew inside
+core_clk       core_clk    833.3 ps          chip PLL             193.2 to 203.9 ps to the partition pins,
+                           (1.2 GHz)                              380.0 ps insertion and 75.9 ps skew over
                                                                   the flops of both levels and the SRAMs
-reg_clk        reg_clk     5 ns              management           100.7 to 102.5 ps
+reg_clk        reg_clk     5 ns              management           101.5 to 103.9 ps
                                              subsystem
 scan_clk       scan_clk    10 ns             tester, shift mode   replaces every clock through the core_clk
                                              only                 mux and trunk
 =============  ==========  ================  ===================  =========================================
 
-The core_clk figures include the partition's own insertion of 173.4 to
-178.9 ps, which its timing models carry inside their arcs. The SRAM clock
-pins lead the top's registers by about 40 ps on purpose (292.7 to 329.8
+The core_clk figures include the partition's own insertion of 171.5 to
+176.1 ps, which its timing models carry inside their arcs. The SRAM clock
+pins lead the top's registers by about 25 ps on purpose (304.2 to 344.9
 ps), since every SRAM input comes from a flop beside it and the SRAM asks
-50 ps of hold.
+50 ps of hold. Release 1.1 led by 40 ps and stood at 97.5 ps of skew.
 
 Resets
 ------
@@ -123,7 +123,7 @@ SerDes launches and samples on its own divider. The egress, register port
 and scan budgets count from the mean clock arrival at the block's port
 registers. Inputs are driven by a BUFx4_ASAP7_75t_R and every output sees
 5 fF. Setup uncertainty is 25 ps on core_clk, 37.3 ps on rx_clk, 150 ps on
-reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 8
+reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 13
 passes every slack, constraint and SDC check with these budgets.
 
 ==========================  ==================================================
@@ -142,9 +142,9 @@ rx_rst_n                    at most 350 ps to the partition pins, and 250 ps
                             inside the partition
 ==========================  ==================================================
 
-Top 8 meets every budget: its worst slack over all paths, ports included,
-is +41.4 ps setup at SS and +8.3 ps hold at FF in functional mode, and
-+595.9 ps setup and +10.6 ps hold in shift mode.
+Top 13 meets every budget: its worst slack over all paths, ports included,
+is +36.5 ps setup at SS and +8.6 ps hold at FF in functional mode, and
++4,456.1 ps setup and +9.4 ps hold in shift mode.
 
 The SDC files set the reference of the mean-arrival budgets with
 ``at_mean_arrival``, a procedure of the sign-off tool's SDC helper that
@@ -155,7 +155,7 @@ procedure by a reference of its own before it reads the files.
 Inside the top, each partition keeps the SerDes budgets above at its own
 pins and gives 300 ps of each core_clk cycle outside its other functional
 pins (the top's flop and up to 100 um of wire), and 4.5 ns outside in shift
-mode, with its lane outputs loaded at 13 fF. Group 10 met them with +80.3
+mode, with its lane outputs loaded at 13 fF. Group 15 met them with +92.6
 ps setup at SS and +6.9 ps hold at FF.
 
 Supply and IR drop
@@ -168,7 +168,7 @@ chip's bumps, which the static IR figures assume as follows:
 
 - VDD and VSS bumps each on a 40 um grid, offset by half a pitch, with the
   first VDD bump 20 um from the die's south-west corner in x and y. On the
-  top 8 outline that gives 24 VDD and 24 VSS bumps.
+  block's outline that gives 24 VDD and 24 VSS bumps.
 - Each bump's 16 um pad is the chip's and is not in the block's GDS. It
   lands on the five 1.6 um M9 straps of its net under it, at a 4 um pitch.
   The sign-off feeds each strap at three points under the pad
@@ -180,13 +180,13 @@ drops add.
 =========  =====  ================  =====
 level      limit  static IR drop    run
 =========  =====  ================  =====
-partition  0.5%   0.221%            group 10
-top        2.0%   1.505%            top 8, estimate
-sum        2.5%   1.73%
+partition  0.5%   0.285%            group 15
+top        2.0%   1.517%            top 13, estimate
+sum        2.5%   1.80%
 =========  =====  ================  =====
 
-The top's figure includes the partitions' power. Top 8 gives 104.8 mW for
-the workload at TT, of which 4 x 11.8 mW are in the partitions.
+The top's figure includes the partitions' power. Top 13 gives 105.7 mW for
+the workload at TT, of which 4 x 11.9 mW are in the partitions.
 
 Partition timing models
 -----------------------
@@ -202,9 +202,9 @@ The models leave out:
 - the shift-mode arcs of every pin other than scan_out. In shift mode
   scan_in, scan_en and the functional pins keep their functional arcs,
   so the partitions' shift paths are checked by flat timing of both
-  netlists. make flat-timing gave +32.5 ps setup at SS and +8.6 ps hold
-  at FF at the top, and +4.2 ps hold inside the partitions (FF, shift
-  mode), on the layouts of top 8.
+  netlists. make flat-timing gave +38.0 ps setup at SS and +9.1 ps hold
+  at FF at the top, and +7.2 ps hold inside the partitions (FF, shift
+  mode), on the release 2.0 layouts.
 - power. The models carry no internal or leakage power.
 
 The chip's functional constraints must hold u_group_*/scan_out at 0, as
@@ -221,9 +221,9 @@ estimates:
 
 - the slack of every path into and out of the SRAMs at SS and FF, the
   read path to the egress in particular,
-- the SRAM clock pins' insertion in the clock report (292.7 to 329.8 ps at
+- the SRAM clock pins' insertion in the clock report (304.2 to 344.9 ps at
   SS),
-- the top's power (104.8 mW at TT) and its IR drop (1.505%).
+- the top's power (105.7 mW at TT) and its IR drop (1.517%).
 
 The SRAM has no layout, so it stays an empty cell in the top's GDS, and
 the chip must merge its own SRAM layout there.
@@ -235,58 +235,76 @@ Full scan, 60 chains of at most 500 flops. Chains 0 to 11 are the top's,
 and chain 12 + 12g + c is chain c of u_group_g. In test mode scan_clk drives
 every clock. SDFH flops have only an inverted output, so data inverts along
 a chain, and each level's scan_chains.txt gives the order and inversion of
-every flop.
+every flop. The spare flops are on no chain (see "Spare cells").
 
-Release 1.2: lane-loss ECO
---------------------------
+Releases
+--------
 
-Release 1.2 adds two top registers, LANES_LOST (0x007) and ALIGN_LOST
-(ALIGN_STATUS bit 1), both write-1-to-clear. The Interface note ("Lane-loss
-record (ECO)") gives their rules. After test mode, all three resets must be
-applied, with rx_rst_n asserted before core_rst_n is released, or the record
-can show a loss that never happened. No port, pin, outline or timing budget
-changes, and the partitions are those of release 1.1.
+================  =========  ==============================================================
+release           commit     content
+================  =========  ==============================================================
+1.1               cde262c    the signed layouts of both levels
+1.2               27df694    LANES_LOST and ALIGN_LOST as an ECO on release 1.1's top
+1.3               5bef90d    the same ECO routed again on held wiring
+2.0               see below  the lane-loss registers in the RTL, spare cells in both levels,
+                             both levels rebuilt and signed
+================  =========  ==============================================================
 
-The change was made as an ECO on the signed top of release 1.1. The release
-netlist, GDS and SPEF of the top are those of the ECO'd top
-(build/ilkn_rx_eco/layout/final.*), which the hand-off takes. The ECO adds
-25 flops and their logic to the top, hangs the flops on existing core_clk
-leaves and inserts them into top chains, so scan_chains.txt of the top is
-the ECO's. The partition's views and chains are unchanged.
+Release 2.0 has the ports, pins, outline and placement of the partitions of
+release 1.1, and the registers of releases 1.2 and 1.3 (Interface note,
+"Lane-loss record"). After test mode, all three resets must be applied,
+with rx_rst_n asserted before core_rst_n is released, or the record can
+show a loss that never happened. Releases 1.2 and 1.3 are rebuilt from
+their own commits.
 
-The ECO is rebuilt from the repository by ``make signoff``, which rebuilds
-release 1.1 first. ``make final-eco`` alone applies the patches of
-eco/lanes_lost/ to a copy of the frozen sources under build/eco/,
-synthesizes the copy, copies the new registers' logic into release 1.1's
-routed top and routes it (flow/ilkn_rx_eco). ``make handoff`` then takes
-the top's views from the ECO'd top.
+Spare cells
+-----------
 
-Release 1.3: the ECO on held wiring
------------------------------------
+Both levels carry spare cells for later metal-only changes. Every group
+has one TIELOx1, which ties every input of the group, and every output is
+left open. Gates are dont_touch in the database; flops are fixed in place
+and sit on a clock leaf, with scan enable, scan input and data tied and on
+no scan chain. doc/spares.rst lists every cell with its place, and the
+hand-off carries the same lists (spares.txt).
 
-Release 1.3 has the same function, ports and partitions as release 1.2.
-Only the ECO's placement rules, hold padding and routing changed, so that
-the patch's routing leaves the clock nets, the core_clk trunk to the
-partitions and every net above M5 as release 1.1 laid them
-(runs/eco-held-route.rst). The release netlist, GDS and SPEF of the top
-are again those of the ECO'd top, build/ilkn_rx_eco/layout/final.*, with
-the ECO's scan_chains.txt, and ``make handoff`` takes them from there.
+=============  ======  =====  ======  ============================================================
+level          groups  cells  flops   cells of a group
+=============  ======  =====  ======  ============================================================
+partition      26      286    26      SDFHx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, 2 INVx1,
+(each of 4)                           BUFx2, HB1xp67, TIELOx1; the flops of a lane's column on that
+                                      lane's clock, two at the register block on core_clk
+top            55      644    50      strip groups: SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,
+                                      AO22x1, 2 INVx1, BUFx2, BUFx4, HB2xp67, TIELOx1; six groups at
+                                      the registers with a second SDFHx1; ten SerDes band groups with
+                                      BUFx2, BUFx4, 2 INVx1, HB2xp67, TIELOx1 and no flop
+=============  ======  =====  ======  ============================================================
 
-``make final-eco`` rebuilds the ECO from the repository: it patches a copy
-of the frozen sources, synthesizes it, copies the new registers' logic into
-release 1.1's routed top (1_patch), judges it at global route (2_grt),
-routes the patch's nets in scratch sessions with the other wiring held
-(3_held.def, up to eight attempts, logs in build/ilkn_rx_eco/layout/held/),
-splices that wiring into the patched DEF (3_route) and finishes the layout
-with a threshold swap and fill. ``make eco-standing`` reports the worst
-paths that the patch does not touch on release 1.1's top and on the ECO'd
-top.
+Every placed standard cell lies within 13.3 um of a group centre in the
+partition and within 18.0 um at the top, the SerDes port buffers within
+15.7 um (the floorplan check on the routed layouts). The library has no
+2:1 mux: AO22x1 with one of the group's inverters serves as one.
+
+A change that uses spare cells:
+
+- cuts the tie net at the used cell's inputs and wires them, and wires its
+  output, on metal alone. A used gate's dont_touch can stay.
+- for a flop, keeps its clock leaf or moves its clock pin to the nearest
+  leaf of the wanted clock. A flop that becomes functional must either join
+  a scan chain (scan enable to the chain's enable, scan input from its
+  neighbour on the same clock tree, its output to the next scan input) or
+  stay off the chains as a listed exception, since the floorplan check and
+  the scan-shift run fail on any other scan flop off the chains. SDFH flops
+  have only QN, so joining one flips the chain's inversion after it, and
+  scan_chains.txt must give the new order and inversion.
+- removes the used cells from spares.txt, and runs the scan-shift
+  simulation through every chain of the changed netlist and the floorplan
+  check on the changed layout.
 
 Hand-off files
 --------------
 
 ``make handoff`` collects the views into build/handoff/ after ``make
-signoff`` has judged both levels and the ECO'd top, and writes manifest.json and SHA256SUMS
+signoff`` has judged both levels, and writes manifest.json and SHA256SUMS
 there. It stops when a level's sign-off report is missing, when a listed
 file is missing, empty or not of its kind, and when a layout, view or
 source differs from the checksums that the report recorded.
@@ -300,14 +318,16 @@ ilkn_rx/ilkn_rx.pg.v                     the same with VDD and VSS, fill, decap 
 ilkn_rx/ilkn_rx_{SS,TT,FF}.spef          top parasitics from the sign-off run, partitions as macros
 ilkn_rx/ilkn_rx.{func,shift}.sdc         top constraints by mode
 ilkn_rx/scan_chains.txt                  top scan chains, order and inversion
+ilkn_rx/spares.txt                       top spare cells: name, cell, place, group, flop clock
 ilkn_lane_group/ilkn_lane_group.lef      partition abstract
-ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 8
+ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 13
 ilkn_lane_group/ilkn_lane_group.gds      partition GDS
 ilkn_lane_group/ilkn_lane_group.v        partition netlist
 ilkn_lane_group/ilkn_lane_group.pg.v     the same with VDD and VSS, fill, decap and tap cells included
 ilkn_lane_group/ilkn_lane_group_*.spef   partition parasitics from the sign-off run
 ilkn_lane_group/ilkn_lane_group.*.sdc    partition constraints by mode
 ilkn_lane_group/scan_chains.txt          partition scan chains, order and inversion
+ilkn_lane_group/spares.txt               partition spare cells, in the partition's coordinates
 reports/clock_report_{SS,FF}.rpt         Gray-bus and clock-tree report on the same layouts
 manifest.json, SHA256SUMS                commit, tree state, sign-off verdicts, sha256 of every file
 =======================================  ================================================================
@@ -325,10 +345,7 @@ Open items
 ----------
 
 signoff/pending lists the requirements' targets that the block does not yet
-meet, each with its figure, and is the reference. At top 8 it was empty. For
-release 1.2 it holds one row, the ECO's own goal on rerouted nets (4,613
-against 800), which changes nothing at the block's boundary. The ECO'd
-top's core_clk skew stands at its cap of 100 ps at SS.
-The core_clk skew stands 2.5 ps inside its cap at SS, which leaves the
-chip little room to move the block's clock entry. The SerDes bit order
-above also waits on the SerDes owner.
+meet, each with its figure, and is the reference. For release 2.0 it is
+empty. The core_clk skew stands 24.1 ps inside its cap at SS, which leaves
+the chip room to move the block's clock entry. The SerDes bit order above
+still waits on the SerDes owner.

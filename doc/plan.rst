@@ -766,11 +766,13 @@ The flops of both levels land at about 370 ps, 225 ps inside the 595 ps cap.
 Skew is planned at 60 ps against the 100 ps cap. The SRAMs' clock gates hang on a branch of
 their own from the core clock mux, one buffer at each cluster of gates,
 with delay buffers ahead of it until the SRAM clock pins lead the top's
-registers by about 40 ps at SS. Every SRAM input comes from a flop beside
+registers by about 25 ps at SS. Every SRAM input comes from a flop beside
 it and the SRAM view asks 50 ps of hold, so the lead saves most of the
 delay cells those inputs took on the register tree. It stays inside the
 skew cap, which counts the SRAM clock pins with the partitions' latest
-registers.
+registers. Releases 1.1 to 1.3 led by 40 ps; with the spare cells that
+left 105.1 ps of skew, and 25 ps brings it to 75.9 ps at SS for about 900
+more hold cells (runs/base-2.0.rst).
 The flag, pointer and read-enable flops of the alignment decision loop hang
 from one local branch at cluster 2 and its extensions to clusters 1 and 3,
 balanced to about 20 ps among themselves (see "Timing budgets").

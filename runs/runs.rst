@@ -84,6 +84,16 @@ ECO sign-off 3, release       b0e6709    routed, GDS      +32.6      0          
 ECO sign-off 4, release       5bef90d    routed, GDS      +32.6      0          +5.6        0         0      4,211   OPEN: nets rerouted 1,525; --release FAIL
 group sign-off 13, release    a25e23b    routed, GDS      +80.3      0          +6.9        0         0      4,268   SIGNOFF PASS; --release PASS
 top sign-off 11, release      a25e23b    routed, GDS      +41.4      0          +8.3        0         0      4,174   SIGNOFF PASS; --release PASS
+top with spares, lead 40      603413d    routed, GDS      +24.8      0          +10.3       0         n/a    n/a     skew 105.1 ps SS; 1,798 hold cells
+top spares, lead 25           trial      routed, GDS      +32.0      0          +12.1       0         n/a    n/a     skew 87.7 ps; 2,688 hold cells
+top spares, partitions -12    trial      routed, GDS      +39.2      0          +10.1       0         n/a    n/a     lead 40; skew 86.0 ps; 3,379 cells
+top spares, lead 30, -10      trial      routed, GDS      +27.0      0          +10.5       0         n/a    n/a     skew 68.0 ps; 3,912 hold cells
+top spares, lead 25, -25      trial      routed, GDS      +18.6      0          n/a         0         n/a    n/a     skew 58.7 ps; 4,693 hold cells
+flat timing, both levels      d987b92    routed           +38.0      0          +7.2        n/a       n/a    n/a     lane-column partition, lead 25
+group sign-off 14             7bed3ab    routed, GDS      +92.6      0          +6.9        0         0      4,301   FAIL: gatesim registers (test mode)
+top sign-off 12               7bed3ab    routed, GDS      +36.5      0          +8.6        0         0      4,411   FAIL: levels, record; skew 75.9 ps
+group sign-off 15, release    63a6bba    routed, GDS      +92.6      0          +6.9        0         0      4,301   SIGNOFF PASS; --release PASS
+top sign-off 13, release      63a6bba    routed, GDS      +36.5      0          +8.6        0         0      4,411   SIGNOFF PASS; --release PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

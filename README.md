@@ -8,109 +8,78 @@ elastic buffer into the 1.2 GHz core clock. Four hardened partitions
 top (`ilkn_rx`) deskews the lanes in twelve SRAM FIFOs, aligns them on the
 sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
-![ECO'd top placement by unit, the ECO's cells marked, from the final DEF that sign-off run eco 3 judged](doc/layout.png)
+![Top placement by unit, spare cells marked, from the final DEF of the release 2.0 build](doc/layout.png)
 
-**Status: release 1.3 (commit 5bef90d, runs/release-1.3.rst) routes the
-lane-loss ECO of release 1.2 again, on held wiring. The partition and
-release 1.1's top have SIGNOFF PASS; the ECO'd top has SIGNOFF OPEN, with
-30 checks passing and one open item, its own goal on rerouted nets.** The
-ECO adds LANES_LOST and ALIGN_LOST to release 1.1's signed top, as release
-1.2 (27df694) did, and its routing now leaves every clock net, the core_clk
-trunk to the partitions among them, and the nets above M5 as release 1.1
-laid them, apart from 171 that its rules freed and those whose pins
-changed (runs/eco-held-route.rst). In the release build the ECO rerouted
-1,525 nets against the 800 that its plan set (release 1.2: 4,613), its
-worst setup at SS came back from +15.3 to +32.6 ps, and the trunk's first net
-from 41.32 to 40.04 fF (release 1.1: 38.98). Still open beside that goal:
-core_clk skew 98.1 ps at SS against the ECO's own target of release 1.1's
-97.5 ps, and hold at FF of +5.6 ps on a standing scan path, both from
-coupling that the patch's new wires on M6 and M7 add to the clock tree
-above the leaves (runs/eco-held-route.rst). The frozen RTL, bench,
-constraints and flow still rebuild release 1.1 (cde262c); release 1.0 was
-313766c. The ECO's patches are in eco/lanes_lost/, its scripts in
-flow/ilkn_rx_eco/, its sign-off configuration is signoff/ilkn_rx_eco.toml,
-and its records are runs/eco-lanes-lost.rst (release 1.2) and
-runs/eco-held-route.rst (release 1.3).
+**Status: release 2.0 (runs/release-2.0.rst) is the next tapeout base. The
+lane-loss registers (LANES_LOST, ALIGN_LOST) are part of the RTL, both
+levels carry spare cells for later metal-only changes, and both levels are
+rebuilt from RTL with release 1.1's outline, pins and partition places.**
+Release 2.0 is commit 63a6bba; both levels have SIGNOFF PASS and pass
+`signoff run --release` there. The figures below come from its sign-off
+runs "group 15" and "top 13" and the project's own checks in the release
+build, from a clean checkout beside the locked limits. Release 1.1 is cde262c, release 1.3 (the lane-loss ECO on held
+wiring) is 5bef90d and release 1.0 was 313766c; each is rebuilt from its
+own commit. The merge, the spare plan and the clock choices are recorded
+in runs/base-2.0.rst.
 
 ## Targets and results
 
-"group 10" is the partition's sign-off run at f1a0d93 and "top 8" the
-top's at 943230d, both on the layouts that release 1.1 (cde262c) rebuilds.
-"eco 3" is the ECO'd top's sign-off run in the release 1.3 build at
-b0e6709, and eco 4 its repeat at 5bef90d with the same layout and figures
-(SIGNOFF OPEN, runs/release-1.3.rst); "own" are the project's scripts (make own-checks,
-make own-checks-eco) on those layouts. Release 1.2's ECO'd top (27df694,
-eco 2) is in runs/release-1.2.rst. runs/runs.rst lists every run with its
-commit.
+"release 1.1" is the partition's sign-off run 10 and the top's run 8 on the
+layouts that cde262c rebuilds; "own" are the project's scripts (make
+own-checks).
 
-| target | bar | partition | top, release 1.1 | ECO'd top, release 1.3 | run |
+| target | bar | partition, release 2.0 | top, release 2.0 | release 1.1 (top unless named) | run |
 |---|---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +80.3 / +176.6 / +205.4 ps | +41.4 / +151.9 / +211.6 ps | +32.6 / +151.9 / +211.6 ps | group 10, top 8, eco 3 |
-| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.1 / +6.9 ps | +30.2 / +15.1 / +8.3 ps | +30.4 / +15.0 / +5.6 ps | group 10, top 8, eco 3 |
-| shift mode, setup SS / hold FF | >= 0 | +169.8 / +10.1 ps | +595.9 / +10.6 ps | +595.9 / +5.6 ps | group 10, top 8, eco 3 |
-| flat timing, both levels linked, setup SS / hold FF | >= 0 | +79.1 / +4.2 ps inside the partitions (hold in shift mode) | +32.5 / +8.6 ps | +9.9 / +7.3 ps; +5.8 ps inside the partitions | own |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | sdc check passes | group 10, top 8, eco 3 |
-| core_clk insertion / skew, top and partitions | <= 595 / 100 ps | 176.3 ps mean inside (SS) | 390.1 / 97.5 ps (SS), 228.1 / 72.9 ps (FF) | 392.4 / 98.1 ps (SS), 229.1 / 73.3 ps (FF) | own |
-| rx_clk insertion from the pin / skew, worst lane | <= 350 / 80 ps | 190.3 / 48.8 ps (SS) | n/a | n/a | own |
-| Gray buses: spread / delay to first stage, worst | <= 250 / 600 ps | 15.5 / 194.0 ps (SS) | n/a | n/a | own |
-| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | 46,924.8, unchanged | group 10, top 8, eco 3 |
-| outline | about 2.5:1 | n/a | 2.504:1 | 2.504:1 | top 8, eco 3 |
-| utilization after routing | 58% / 52% | 56.8% | 44.5% (42.5% at placement) | 44.7% | own |
-| plain channels | <= 12 um | n/a | 11.88 um widest; 20 gaps hold logic | 11.88 um widest | own |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | M1-M7; M8, M9 and their vias frozen | group 10, top 8, eco 3 |
-| static IR drop | 0.5% / 2.0% | 0.221% | 1.505% (SRAMs' typical view: estimate) | 1.505% (estimate) | group 10, top 8, eco 3 |
-| power, workload at TT | plan 80-120 mW | 11.8 mW | 104.8 mW with the partitions (estimate) | 104.9 mW (estimate) | group 10, top 8, eco 3 |
-| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | group 10, top 8, eco 3 |
-| scan chains shifted through | every chain | 12 of 12 | 60 of 60 | 60 of 60, longest 496 | own |
+| setup slack, func, SS / TT / FF | >= 0 | +92.6 / +229.3 / +291.5 ps | +36.5 / +224.5 / +240.7 ps | +41.4 / +151.9 / +211.6 ps; partition +80.3 ps at SS | group 15, top 13 |
+| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.5 / +6.9 ps | +29.4 / +13.9 / +8.6 ps | +30.2 / +15.1 / +8.3 ps | group 15, top 13 |
+| shift mode, setup SS / hold FF | >= 0 | +4,572.8 / +10.0 ps | +4,456.1 / +9.4 ps | +595.9 / +10.6 ps | group 15, top 13 |
+| flat timing, both levels linked, setup SS / hold FF | >= 0 | +87.7 / +7.2 ps inside the partitions (hold in shift mode) | +38.0 / +9.1 ps | +32.5 / +8.6 ps | own |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | sdc check passes | group 15, top 13 |
+| core_clk insertion / skew, top and partitions | <= 595 / 100 ps (target 95) | 173.5 ps mean inside (SS) | 380.0 / 75.9 ps (SS), 222.8 / 60.4 ps (FF) | 390.1 / 97.5 ps (SS) | own |
+| rx_clk insertion from the pin / skew, worst lane | <= 350 / 80 ps | 189.5 / 50.7 ps (SS) | n/a | partition: 190.3 / 48.8 ps | own |
+| Gray buses: spread / delay to first stage, worst | <= 250 / 600 ps | 30.9 / 197.3 ps (SS) | n/a | partition: 15.5 / 194.0 ps | own |
+| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | the same | group 15, top 13 |
+| utilization after routing, spares in | 58% / 52% | 57.3% (56.0% placed) | 46.0% (43.4% placed) | partition 56.8%, top 44.5% | own |
+| plain channels | <= 12 um | n/a | 11.88 um widest | 11.88 um | own |
+| spare cells: count, area, farthest cell | plan | 286, 30.3 um2, 13.3 um (<= 15) | 644, 66.7 um2, 18.0 um (<= 20); SerDes band 15.7 um | none | own |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | the same | group 15, top 13 |
+| static IR drop | 0.5% / 2.0% | 0.285% | 1.517% (SRAMs' typical view: estimate) | partition 0.221%, top 1.505% | group 15, top 13 |
+| power, workload at TT | plan 80-120 mW | 11.9 mW | 105.7 mW with the partitions (estimate) | partition 11.8 mW, top 104.8 mW | group 15, top 13 |
+| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | the same | group 15, top 13 |
+| scan chains shifted through | every chain | 12 of 12, 26 spare flops off the chains | 60 of 60, 50 spare flops off the chains | 60 of 60 | own |
 | SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | 0% | synthesis |
-| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | 100.000 | group 10, top 8, eco 3 |
-| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | 93% / 100% | group 10, top 8, eco 3 |
-| ECO: cells added / moved, nets rerouted | goals 520 / 0 / 800 | n/a | n/a | 356 / 0 / 1,525 (missed, pending) | eco 3 |
+| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | 100.000 | group 15, top 13 |
+| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | partition 90% / 90%, top 93% / 100% | group 15, top 13 |
 
-Placed cells, after the clock tree, hold and port buffers, taps and fill
-apart, against the plan:
+Cells, taps and fill apart (the top's own cells; make repair-cells counts
+what the layout adds):
 
-| level | planned | placed | run |
-|---|---|---|---|
-| partition | 28,000 | 24,346 | group 10 |
-| top, own cells | 29,000 (first 15,000) | 27,965 | top 8 |
-| whole block | 141,000 | 125,349 | group 10, top 8 |
-
-Synthesis alone gives the top 21,276 cells, because every deskew word's
-flags, the staging words and the SRAM inputs are flops; the layout adds
-6,669 buffers and delay cells. Release 1.0 had added 21,855, most of them
-against crosstalk, which sign-off does not judge; runs/top-repair-cells.rst
-sorts them by stage, reason and net class and follows each fix, and
-doc/plan.rst ("Cell counts") carries the corrected plan. The 2.5:1
-outline, tried three times before, came within reach once that buffering
-stopped (runs/top-floorplan.rst). The RTL is frozen at 6588959; a
-half-word interface between the partitions and the top was tried for the
-outline and not adopted (doc/plan.rst, "Freeze").
+| level | planned | release 2.0 | release 1.1 | run |
+|---|---|---|---|---|
+| partition, function and repair cells | 28,000 | 24,360 | 24,346 | group 15 |
+| partition, spare cells (not counted above) | plan: 250-350 | 286 | none | own |
+| top, function and repair cells | 29,000 | 30,245 | 27,965 | top 13 |
+| top, lane-loss logic in synthesis | n/a | 78 cells, 25 flops | none (the ECO of release 1.3 added 356 cells) | synthesis |
+| top, spare cells (not counted above) | plan: about 600 | 644 | none | own |
+| whole block, function and repair cells | 141,000 | 127,685 | 125,349 | group 15, top 13 |
 
 ## Open items and weaknesses
 
-signoff/pending holds one row: the ECO's own goal of at most 800 rerouted
-nets, which the ECO'd top of release 1.3 misses with 1,525 after three
-routing methods (release 1.2: 4,613). Each new cell lands in a gap of a
-dense row, and the router must move neighbours to reach its pins; 86% of
-the moved nets lie within 0.5 um of a new cell (runs/eco-held-route.rst).
-Release 1.3's other ECO targets, set before its run, and where they stand:
+signoff/pending is empty: both levels have SIGNOFF PASS with the locked
+limits and pass the release bars, and the own checks pass on both routed
+layouts (runs/release-2.0.rst). The targets of this release are met:
+core_clk skew 75.9 ps at SS against 95 ps, setup at SS +92.6 ps in the
+partition and +36.5 ps at the top against release 1.1's +80.3 and +41.4
+ps (the top's worst path, from a partition's lane_enable into the
+aligner's quiet flag, stands 4.9 ps lower), and hold positive at FF in both
+modes at both levels and in flat timing.
 
-- core_clk skew across the top and partitions: 98.1 ps at SS against
-  release 1.1's 97.5 ps (missed by 0.6 ps; the limit is 100 ps). The trunk
-  to the partitions keeps release 1.1's wiring (first net 40.04 fF against
-  38.98), but the patch's new wires on M6 and M7 couple into the core_clk
-  tree above the leaves, whose root net went from 35.1 to 49.4 fF. The
-  keep-out of the held route covers the trunk only; extending it to every
-  clock net was not run.
-- Paths that the patch does not touch: setup at SS +23.3 ps against +32.5
-  ps on the same path in the flow's report (+32.6 against +41.4 ps at
-  sign-off), hold at FF +5.6 ps at sign-off on a standing scan path against
-  release 1.1's +8.3 ps, both from the same coupling. Standing func hold at
-  FF is unchanged (+8.9 ps in the flow's report).
-- The patch's own paths: +9.9 ps of setup at SS and +7.3 ps of hold at FF
-  in the flow's report, after their causes were fixed (placement of the
-  lane cones and the read term's OR gates, delay cells on new scan inputs).
+Changes after the freeze: e370bb4 folds the lane-loss registers into the
+RTL and the bench, and b9f9871 holds the top's simulation checks off in
+test mode until the next reset, because gate simulation of the partition
+failed on the state that the bench's scan shift leaves (doc/plan.rst,
+"Freeze"). Synthesis gives the same top netlist before and after the
+second.
 
 Noticed and left as they are:
 
@@ -118,56 +87,50 @@ Noticed and left as they are:
   nor by the flow. The top's noise repair is off (tools/hooks/setup.tcl),
   because its buffering against crosstalk was most of the cells that release
   1.0 added and sign-off judges none of it (runs/top-repair-cells.rst).
-- Release 1.1's core_clk skew across the top and partitions is 97.5 ps at
-  SS against 100 ps. The SRAM clock pins lead the top's registers by about 40
-  ps to save hold cells at the SRAM inputs, and the SRAM branch spreads
-  its 24 pins over 37 ps. A smaller lead gives margin back for hold cells.
-- Thin hold at FF: +6.9 ps in the partition alone and +4.2 ps inside the
+- Spare cells give cells, not tracks. A metal-only change with wires
+  across the SRAM cuts (0.99 to 1.18 of their tracks, doc/plan.rst,
+  "Routing across the strip") may still move neighbours; a metal-only
+  rehearsal on a copy of the routed top was not run.
+- The top's reg_clk has two spare flops, the minimum that the floorplan
+  check asks.
+- Thin hold at FF: +6.9 ps in the partition alone and +7.2 ps inside the
   partitions in flat shift-mode timing.
-- The cut lines through six SRAMs stand at 0.99 to 1.18 of their tracks
-  (doc/plan.rst, "Routing across the strip"), over the 0.90 that the plan
-  had asked before a layout run; the layout was judged at global route
-  and routes with no violation.
 - The partition timing models carry shift-mode arcs only on the scan
   outputs (scripts/merge_scan_views.py), so flat timing stays the check of
   the partitions' shift paths from the top.
 - Mutant survivors are listed with their reasons in
-  runs/bench-mutant-survivors.rst; mutant 8 is caught only from a random
-  start (make bench-random-start).
-- The ECO stage now comes between routing and the finish stage on both
-  levels, so an ECO reaches the signed layout (runs/eco-stage.rst); on
-  this release it changed nothing.
+  runs/bench-mutant-survivors.rst; no mutant was drawn in the lane-loss
+  logic, so none of it survives there.
+- The four-state runs read the synthesized netlists, which hold no spare
+  cell. Scan shift and sign-off's gate simulation and equivalence run on
+  the final netlists and see them.
 
 ## Building and testing
 
 `bash .ci/run` is the test command. It runs the model tests, the sign-off
-command on the bench, coverage and mutants of both levels and on the
-ECO's bench after its patches apply (beside the flow), synthesis of both
-levels, the partition's layout to GDS with its
+command on the bench, coverage and mutants of both levels (beside the
+flow), synthesis of both levels, the partition's layout to GDS with its
 equivalence proof, the early constraint checks of both levels, the bench's
-reset runs from random starts, and the project's own floorplan, four-state,
-scan-shift and clock-report checks, the partition views' merge, the
-added-cell count and the ECO's DEF splice, with their failure cases. `make signoff` rebuilds every
-level from this checkout, release 1.1's top and then the ECO'd top from it,
-runs the sign-off command on each and then the own checks (`make
-own-checks` and `make own-checks-eco`: floorplan targets on the routed
-layouts, four-state, scan shift, flat timing, clock report, and the routed
-ECO'd top's equivalence proof). `make final-eco` rebuilds only the ECO'd
-top from release 1.1's signed top, and `make eco-standing` reports the
-worst paths that the ECO does not touch on both tops. `make bench` runs the
-bench in Verilator, `make bench-long` its two long runs, `make cut-lines`
-the routing supply and demand across the top's strip, `make model` the
-Murphi protocol models (outside CI), and `make repair-cells` sorts the
-buffers, inverters and delay cells that the layout adds to the top by
-stage, reason and net class (runs/top-repair-cells.rst), and `make
-worst-paths` lists the worst setup paths of every clock on the routed top.
-`ECO_HOLD_MARGIN` and `ECO_SETUP_MARGIN` (ps) make the ECO stage repair
-every end within them, and `ECO_PARASITICS` hands it a sign-off run's
-extraction (runs/eco-stage.rst). After a sign-off
-run, `make handoff` collects the views of both levels into build/handoff/
-with a manifest (Integration notes, "Hand-off files"), and `make
-clock-excerpt` copies the clock report's main lines into
-runs/handoff-clock-report.txt.
+reset runs from random starts, and the project's own floorplan (spare
+cells included), four-state, scan-shift and clock-report checks, the
+partition views' merge and the added-cell count, with their failure cases.
+`make signoff` rebuilds both levels from this checkout, runs the sign-off
+command on each and then the own checks (`make own-checks`: floorplan and
+spare targets on the routed layouts, four-state, scan shift, flat timing
+and the clock report). `make bench` runs the bench in Verilator, `make
+bench-long` its two long runs, `make cut-lines` the routing supply and
+demand across the top's strip, `make model` the Murphi protocol models
+(outside CI), `make repair-cells` sorts the buffers, inverters and delay
+cells that the layout adds to the top by stage, reason and net class, with
+the spare cells apart (runs/top-repair-cells.rst), `make worst-paths` lists
+the worst setup paths of every clock on the routed top, and `make
+spare-table` writes doc/spares.rst from the spare lists. `ECO_HOLD_MARGIN`
+and `ECO_SETUP_MARGIN` (ps) make the ECO stage repair every end within
+them, and `ECO_PARASITICS` hands it a sign-off run's extraction
+(runs/eco-stage.rst). After a sign-off run, `make handoff` collects the
+views of both levels into build/handoff/ with a manifest (Integration
+notes, "Hand-off files"), and `make clock-excerpt` copies the clock
+report's main lines into runs/handoff-clock-report.txt.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF
 PASS counts as signed off), OpenROAD, Yosys, KLayout, Verilator, the Debian
@@ -182,13 +145,12 @@ gives their versions and the step each one runs.
 | rtl/ | SystemVerilog: common wrappers, the partition (group/) and the top |
 | views/ | the SRAM's behavioural model |
 | tb/ | the self-checking top-level testbench (twelve runs) |
-| eco/ | the ECO's patches to the frozen RTL and testbench (eco/lanes_lost/) |
-| designs/ | the partition's and the ECO's design files for sign-off |
+| designs/ | the partition's design file for sign-off |
 | model/, murphi/ | Python reference model, Murphi protocol models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finish and ECO scripts; flow/ilkn_rx_eco/ is the lane-loss ECO on the signed top |
+| flow/ | floorplan, power grid, scan, placement with the spare cells, clock tree, routing, ECO and finish scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | scripts/ | own checks: floorplan targets, four-state reset, scan shift, flat timing, Gray buses and clock trees; the bump feed points; the merge of the partition's shift-mode scan arcs into its views; the hand-off manifest and clock report excerpt; the cells that the layout adds after synthesis; the nets across a cut of the strip and the worst paths of every clock |
-| doc/ | plan (the specification), interface, design review, integration notes |
+| doc/ | plan (the specification), interface, design review, integration notes and the spare cell table |
 | runs/ | run table, records and sign-off summaries |

@@ -246,7 +246,7 @@ release           commit     content
 1.1               cde262c    the signed layouts of both levels
 1.2               27df694    LANES_LOST and ALIGN_LOST as an ECO on release 1.1's top
 1.3               5bef90d    the same ECO routed again on held wiring
-2.0               see below  the lane-loss registers in the RTL, spare cells in both levels,
+2.0               63a6bba    the lane-loss registers in the RTL, spare cells in both levels,
                              both levels rebuilt and signed
 ================  =========  ==============================================================
 

@@ -74,10 +74,22 @@ set_output_delay {*}$outside -max 300 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # CROSSINGS
-# Every path between a lane's rx_clk and core_clk ends on a synchronizer's
-# first stage: the elastic buffer's two Gray pointers, event toggles and the
-# lane's reset and lock status. The 600 ps bound keeps the bits of each Gray
-# bus close, and the hold check between unrelated clocks means nothing.
+# Most paths between a lane's rx_clk and core_clk end on a synchronizer's
+# first stage: the elastic buffer's two Gray pointers, event toggles, the
+# settings and the lane's reset and lock status. Three buses of every lane
+# end on ordinary flops and are qualified instead:
+# - the elastic buffer storage into lane_data, lane_ctrl and lane_sync (66
+#   bits), read only at a slot that the synchronized write pointer shows
+#   written,
+# - diag_status into the core side (2 bits), taken on the synchronized toggle
+#   of the diagnostic event,
+# - mf_length into frame_length (14 bits), taken on the synchronized toggle of
+#   a write and in every rx_clk cycle of rx reset.
+# All of them rely on the same 600 ps bound, which keeps each qualified bus
+# ahead of the synchronized bit that qualifies it and the bits of each Gray
+# bus close. The elastic buffer's occupancy also rests on it, so it must not
+# be dropped or relaxed at the chip level. The hold check between unrelated
+# clocks means nothing.
 for {set lane 0} {$lane < $lanes} {incr lane} {
     # Write pointer, events and status from the lane into core_clk.
     set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]

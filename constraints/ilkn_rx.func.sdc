@@ -118,10 +118,21 @@ set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # No hold check from core_clk into reg_clk, since the clocks are unrelated.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# The lane crossings (elastic buffer Gray pointers, event toggles, lock and
-# reset status) lie inside the partitions. Their timing views hide them, so
-# they are bounded here only in flat timing, as in the partition's own
-# constraints.
+# The lane crossings lie inside the partitions. Their timing views hide
+# them, so they are bounded here only in flat timing, as in the partition's
+# own constraints. Most end on a synchronizer's first stage (elastic buffer
+# Gray pointers, event toggles, settings, lock and reset status). Three buses
+# of every lane end on ordinary flops and are qualified instead:
+# - the elastic buffer storage into lane_data, lane_ctrl and lane_sync (66
+#   bits), read only at a slot that the synchronized write pointer shows
+#   written,
+# - diag_status into the core side (2 bits), taken on the synchronized toggle
+#   of the diagnostic event,
+# - mf_length into frame_length (14 bits), taken on the synchronized toggle of
+#   a write and in every rx_clk cycle of rx reset.
+# All of them rely on the same 600 ps bound, which keeps each qualified bus
+# ahead of the synchronized bit that qualifies it. The elastic buffer's
+# occupancy also rests on it, so it must not be dropped or relaxed.
 if {$flat_partitions} {
     for {set lane 0} {$lane < $lanes} {incr lane} {
         # Write pointer, events and status from the lane into core_clk.

@@ -97,7 +97,7 @@ reason = "held in rx_clk and taken in core_clk on the synchronized toggle of the
 scheme = "qualified"
 from = ["u_registers.mf_length"]
 to = ["g_lane[*].u_lane.u_config.frame_length"]
-reason = "held in core_clk and taken in each lane's rx_clk on the synchronized toggle that follows every accepted write"
+reason = "held in core_clk and taken in each lane's rx_clk on the synchronized toggle that follows every accepted write, and in every rx_clk cycle of rx reset, where a value caught while it changes is taken again in the next cycle and a write that meets the end of reset still arrives as a toggle after it"
 
 # STRUCTURE
 [[allow]]

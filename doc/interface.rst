@@ -22,7 +22,7 @@ egress_data[511:0]         out    core_clk      word slot j in bits 64j+63:64j
 egress_ctrl[7:0]           out    core_clk      slot j holds a control word
 egress_mask[7:0]           out    core_clk      slot j's lane is enabled
 egress_aligned             out    core_clk      the enabled lanes are aligned
-reg_clk                    in     own           register port clock
+reg_clk                    in     own           200 MHz register port clock
 cfg_req                    in     reg_clk       request, four-phase
 cfg_write                  in     reg_clk       1 for a write
 cfg_addr[11:0]             in     reg_clk       word address
@@ -309,12 +309,12 @@ rx_rst_n    every lane's rx side restarts: block lock, frame lock, descrambler a
             buffer's write pointer clear, and serdes_lock falls. The core side sees the lanes empty
             and not up, the aligner hunts, and the counters keep their values and count nothing
             for the reset itself. Registers keep their values.
-core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         14 ns
+core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         80 ns
             egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their
             lock unless the reset values of LANE_ENABLE, MF_LENGTH or CONTROL change their
-            setting. The elastic buffers' read sides drain and discard without moving a pointer backwards.
-            A register request waits until the core is out of reset, and one that the reset
-            caught is served again after it.
+            setting. The elastic buffers' read sides drain and discard without moving a pointer
+            backwards. A register request waits until the core is out of reset, and one that the
+            reset caught is served again after it. reg_clk must run while core_rst_n is low.
 reg_rst_n   the register port's reg_clk side clears and cfg_ack falls. An access that the core had     80 ns
             performed stays done; one that it had not yet seen is dropped.
 ==========  =========================================================================================  ============

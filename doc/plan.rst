@@ -379,7 +379,7 @@ involved, which leaves at least twice the derived need.
 reset       slowest      what it must clear                      needed      specified
 ==========  ===========  ======================================  ==========  ==========
 rx_rst_n    rx_clk       rx side, core-side view, read pointer   8.6 ns      20 ns
-core_rst_n  core_clk     core pipeline and register block        4.2 ns      14 ns
+core_rst_n  reg_clk      core pipeline and register handshake    12.6 ns     80 ns
 reg_rst_n   reg_clk      reg side and the handshake in flight    30 ns       80 ns
 ==========  ===========  ======================================  ==========  ==========
 
@@ -403,6 +403,21 @@ core_rst_n
     one for the core-side copies of the event toggles to follow their
     synchronizers, 5 cycles or 4.2 ns. The elastic buffer read sides keep
     draining and are not part of this count.
+
+    The register handshake sets the length. The reg_clk side lowers its
+    request once it sees done, and a core that leaves reset with the request
+    still high serves again an access that the master has already seen
+    acknowledged. From core_rst_n falling, the synchronizer has it within
+    600 ps, core_reset rises at the next core_clk edge and done clears one
+    cycle later, 2.3 ns in all. The reg_clk side may catch that done at an
+    edge up to 600 ps later and lowers request two reg_clk cycles after it,
+    at 12.9 ns. The fall reaches the core's request synchronizer 600 ps
+    later, at 13.5 ns. After core_rst_n rises, the state machine first reads
+    the request at the fourth core_clk edge, with the value that the
+    synchronizer's first stage took at the second edge, more than one core
+    cycle after the rise. The need is therefore 13.5 - 0.8 = 12.6 ns, two
+    reg_clk cycles and 2.6 ns, and reg_clk must run through the reset. The
+    80 ns are 16 reg_clk cycles.
 
 reg_rst_n
     The reg_clk flops clear within 2 reg_clk cycles (10 ns) and the request
@@ -1113,9 +1128,11 @@ Resets
 ^^^^^^
 
 The cases come from the Interface note ("Resets") and the Design review
-(R2, R5). Minimum lengths are 20 ns for rx_rst_n, 14 ns for core_rst_n and
-80 ns for reg_rst_n. "First cycle" means that cfg_req rises at the same
-instant as the reset pin.
+(R2, R5). The runs hold rx_rst_n for 20 ns and reg_rst_n for 80 ns, their
+minimum lengths, and core_rst_n for 14 ns, which is shorter than its 80 ns
+minimum and longer than its 12.6 ns need. "Minimum lengths" below means
+these. "First cycle" means that cfg_req rises at the same instant as the
+reset pin.
 
 .. list-table::
    :header-rows: 1

@@ -120,12 +120,13 @@ The port is a four-phase handshake in reg_clk.
 2. The block performs the access and raises cfg_ack. For a read, cfg_rdata
    holds the data while cfg_ack is high. For a write it is 0.
 3. The master lowers cfg_req.
-4. The block lowers cfg_ack. cfg_rdata returns to 0. A new request may start
-   once cfg_ack is low.
+4. The block lowers cfg_ack within two reg_clk cycles after cfg_req falls, and
+   cfg_rdata returns to 0. A new request may start once cfg_ack is low.
 
 An access takes at most 40 reg_clk cycles from cfg_req to cfg_ack. Addresses are
 word addresses. An address that no register uses reads 0, and a write to it is
-acknowledged and has no effect.
+acknowledged and has no effect. Bits outside a register's fields read 0 and
+ignore writes.
 
 ======================  ======================================================
 cfg_addr                target
@@ -164,8 +165,7 @@ LANES_LOST and ALIGN_LOST let firmware see which lanes dropped since it
 last looked, and whether alignment was lost in between, with two reads in
 place of the 24 LOCK_LOSSES counters. Both are
 write-1-to-clear (W1C): a write clears each bit whose write-data bit is 1
-and leaves the others. Bits 31:24 of LANES_LOST and bits 31:2 of
-ALIGN_STATUS read 0 and ignore writes.
+and leaves the others.
 
 An event is judged at a core_clk edge of the top, on the registers as they
 read.
@@ -273,11 +273,13 @@ addr          name            type  reset        meaning
 0x14 + 8i     LOCK_LOSSES     RC    0            losses of block lock or of meta-frame lock
 ============  ==============  ====  ===========  ==========================================
 
-RC counters are 16 bits wide and stop at 0xFFFF. A write of any value clears
-one. A write to MF_LENGTH outside 128 to 8192 leaves it unchanged. The lanes of
-all four partitions must be given the same MF_LENGTH to align. The status bits
-read in core_clk, through synchronizers, so they lag the lane by up to four
-core cycles.
+RC counters, here and among the top registers, are 16 bits wide and stop at
+0xFFFF. A write of any value clears one. A read does not clear it. A write to
+MF_LENGTH whose 32-bit data lies outside 128 to 8192 leaves it unchanged, so
+its bits 31:14 are checked rather than ignored. The lanes of all four
+partitions must be given the same MF_LENGTH to align. The status bits read in
+core_clk, through synchronizers, so they lag the lane by up to four core
+cycles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -1003,8 +1003,9 @@ and what we decided.
 - **Counter clear and event.** A clear and an event in the same core cycle
   leave the counter at 1. A read in the cycle of an event returns the value
   before it.
-- **MF_LENGTH writes.** A value outside 128 to 8192 leaves the register
-  unchanged. A new value takes effect at the next position 0 of each lane.
+- **MF_LENGTH writes.** A write whose 32-bit data lies outside 128 to 8192
+  leaves the register unchanged. A new value takes effect at the next
+  position 0 of each lane.
   A core reset returns MF_LENGTH to 2048 and LANE_ENABLE to 0x3F, so lanes
   that ran at another length lose lock by the normal rules, and disabled
   lanes leave rx reset.

@@ -97,10 +97,12 @@ Meta-frame lock
   hunting. The scrambler state word at p = 1 loads the descrambler without a
   check.
 - Locked, a bad sync word at p = 0 is a SYNC_ERRORS event, and four
-  consecutive bad ones lose lock. A scrambler state word at p = 1 whose type or
-  state field differs from the running state is a SCRAM_ERRORS event, and three
-  consecutive ones lose lock. Each loss of meta-frame lock is a LOCK_LOSSES
-  event and a serdes_relock pulse, and the checker hunts again.
+  consecutive bad ones lose lock. A word at p = 1 whose type (bits 63:58) is
+  not 001010, or whose state field differs from the running state, is a
+  SCRAM_ERRORS event, and three consecutive ones lose lock. Its sync header is
+  not compared, so an invalid header there counts only in BLOCK_ERRORS. Each
+  loss of meta-frame lock is a LOCK_LOSSES event and a serdes_relock pulse,
+  and the checker hunts again.
 - Loss of block lock also ends meta-frame lock, without a second LOCK_LOSSES
   event.
 
@@ -125,8 +127,9 @@ word of the meta-frame from the sync word to the diagnostic word, bit 63 of
 each word first, after inversion is undone and after descrambling where the
 word is scrambled. The scrambler state field (bits 57:0 of position 1) and the
 CRC field (bits 31:0 of position L-1) count as zeros. A mismatch while
-frame-locked is a CRC_ERRORS event. The status bits 33:32 of every diagnostic
-word received while frame-locked go to DIAG_STATUS.
+frame-locked is a CRC_ERRORS event. Only a control word with bits 63:58 =
+011001 at position L-1, received while frame-locked, updates DIAG_STATUS with
+its status bits 33:32.
 
 Elastic buffer
 --------------
@@ -982,9 +985,10 @@ and what we decided.
   at once, without waiting for the end of the window. Windows of 64 blocks
   run back to back from the block after lock is gained. The invalid header
   that loses lock still counts in BLOCK_ERRORS.
-- **Blocks seen by the meta-frame checker.** The checker sees the blocks
-  received while block-locked, from the block after the one that gave
-  lock.
+- **Blocks seen by the meta-frame checker.** The checker sees every block
+  from the one that gives block lock up to the one before the block that
+  loses it. A sync word on the locking block can therefore start
+  verifying.
 - **Scrambler state word on a mismatch.** The field is loaded even when it
   mismatches, as the framing rules say. A single corrupted field therefore
   counts two SCRAM_ERRORS events (that word, and the next one, which no

@@ -17,7 +17,9 @@ serdes_data[767:0]         in     rx_clk[L]     lane L word in bits 32L+31:32L
 serdes_lock[23:0]          out    rx_clk[L]     lane L has block lock
 serdes_relock[23:0]        out    rx_clk[L]     one-cycle request to the SerDes to relock lane L
 core_clk                   in     own           1.2 GHz core clock
-egress_valid               out    core_clk      egress_data, egress_ctrl and egress_mask carry a phase of a row
+egress_valid               out    core_clk      egress_data, egress_ctrl and egress_mask carry a phase of a row, and
+                                                egress_aligned is high (a core reset can lower egress_aligned one
+                                                cycle before egress_valid)
 egress_data[511:0]         out    core_clk      word slot j in bits 64j+63:64j
 egress_ctrl[7:0]           out    core_clk      slot j holds a control word
 egress_mask[7:0]           out    core_clk      slot j's lane is enabled
@@ -233,11 +235,11 @@ core_rst_n  Both registers clear at the first edge with core reset asserted and 
             lasts. The falls of LANES_UP and egress_aligned that the reset itself causes set
             nothing. After the reset LANES_UP rises again without a fall, so both read 0 until a
             new loss. This holds where LANE_ENABLE, MF_LENGTH and CONTROL were at their reset
-            values. A lane whose setting the reset changes loses lock after LANES_UP has risen
-            again, unless firmware writes the setting back before the lane's next position 0.
-            That fall sets its LANES_LOST bit, and ALIGN_LOST if the lanes had aligned. A W1C
-            write that the reset caught is served again after it, as every request is, and
-            clears any bit set in between.
+            values. A lane whose setting the reset changes loses lock by the normal rules, unless
+            the setting is MF_LENGTH and firmware writes it back in time (see "Resets"). A loss
+            after LANES_UP has risen again sets the lane's LANES_LOST bit, and ALIGN_LOST if the
+            lanes had aligned. A W1C write that meets the start of the reset takes effect before
+            or after it (see "Resets"), and if after, it clears any bit set in between.
 reg_rst_n   No effect on either register. A W1C write that the core had performed has cleared its
             bits; one that the core had not yet seen is dropped and clears nothing.
 ==========  ========================================================================================
@@ -288,15 +290,50 @@ Where requests meet
   The clear acts first and the event is counted.
 - A read of a counter in the cycle of an event returns the value before the
   event.
+- The partition takes a write at the core_clk edge at which it raises
+  csr_ack, and the times below count from that edge. cfg_ack rises at least
+  11.6 ns after it.
 - A write to LANE_ENABLE, whatever its value, enters hunting if the enable mask
-  changes. The lanes that it disables are held in reset from the rx_clk edge
-  after the enable reaches them, and stop delivering words at once. A write
-  that leaves the mask unchanged has no effect on alignment.
-- A write to MF_LENGTH takes effect at the next position 0 of each lane, and a
-  lane in frame lock whose sync words then fall elsewhere loses its lock by the
-  normal rules.
+  changes. A write that leaves the mask unchanged has no effect on alignment.
+  A lane that the write disables stops delivering words in the next core
+  cycle, and its rx side is reset, with serdes_lock falling, within 4 rx_clk
+  cycles and 600 ps, before cfg_ack rises. A lane that the write enables
+  takes its first word within 10 rx_clk cycles and 600 ps, which can be up to
+  1.4 ns after cfg_ack rises.
+- A write to MF_LENGTH reaches every lane of the partition within 3 rx_clk
+  cycles and 600 ps, before cfg_ack rises, and each lane uses the new length
+  from its next position 0. A position 0 within that time may take either
+  length. A lane in frame lock whose sync words then fall elsewhere loses its
+  lock by the normal rules.
+- A write to CONTROL reaches the lanes of the partition within 2 rx_clk cycles
+  and 600 ps, before cfg_ack rises, and the gearbox takes every later word in
+  the new bit order.
 - Only one access is in flight. The order between register accesses and
   events is the order in core_clk.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - latency at the pins
+   * - a block that gains or loses block lock, or loses meta-frame lock
+     - serdes_lock or serdes_relock changes 3 rx_clk cycles after the rx_clk
+       edge that samples the word holding the block's last bit
+   * - a lane event, counted in one of the partition's counters
+     - the counter has counted it at most 5 rx_clk cycles, 600 ps and 4
+       core_clk cycles (10.2 ns) after the rx_clk edge that samples the word
+       holding the last bit of the block that raises it, and at most 9 rx_clk
+       cycles, 600 ps and 4 core_clk cycles (15.2 ns) for CRC_ERRORS, whose
+       block is the diagnostic word
+   * - rx_rst_n rises
+     - the gearbox of an enabled lane takes its first word at the tenth
+       rx_clk edge from the first that sees the rise, more than 9 rx_clk
+       cycles and at most 10 rx_clk cycles and 600 ps after it, and drops the
+       words before it
 
 Resets
 ------
@@ -312,14 +349,30 @@ rx_rst_n    every lane's rx side restarts: block lock, frame lock, descrambler a
             and not up, the aligner hunts, and the counters keep their values and count nothing
             for the reset itself. Registers keep their values.
 core_rst_n  every register returns to its reset value, counters clear, the deskew FIFOs flush,         80 ns
-            egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their
-            lock unless the reset values of LANE_ENABLE, MF_LENGTH or CONTROL change their
-            setting. The elastic buffers' read sides drain and discard without moving a pointer
-            backwards. A register request waits until the core is out of reset, and one that the
-            reset caught is served again after it. reg_clk must run while core_rst_n is low.
+            egress_valid and egress_aligned fall and the aligner hunts. The rx sides keep their lock
+            unless the reset values of LANE_ENABLE, MF_LENGTH or CONTROL change their setting. Those
+            of CONTROL and LANE_ENABLE reach the lanes during the reset. That of MF_LENGTH reaches
+            them during the reset or at most 7 rx_clk cycles after core_rst_n rises, and a lane keeps
+            its lock if the length that firmware writes back reaches it (see "Where requests meet")
+            before its first position 0 after the reset's value. The elastic buffers' read sides
+            drain and discard without moving a pointer backwards. A register request waits until the
+            core is out of reset, and one that meets the start of the reset is served as given below.
+            reg_clk must run while core_rst_n is low.
 reg_rst_n   the register port's reg_clk side clears and cfg_ack falls. An access that the core had     80 ns
             performed stays done; one that it had not yet seen is dropped.
 ==========  =========================================================================================  ============
+
+A request that meets the start of a core reset takes effect either before the
+reset or after it, and cfg_ack shows which. If cfg_ack rises before
+core_rst_n falls, or by the third reg_clk edge after it, the access was
+served before the reset. A read then returns the values before the reset,
+and the reset undoes a write, so the register reads its reset value.
+Otherwise cfg_ack rises at the third reg_clk edge after core_rst_n rises or
+later, the access was served after the reset, and a write leaves the written
+value. A write whose cfg_req rises more than 4.5 reg_clk cycles before
+core_rst_n falls is undone, and one whose cfg_req rises less than one reg_clk
+cycle before it, or later, leaves the written value. Between the two, either
+can occur, and which one is free.
 
 A lane that is disabled is held in rx reset, as for rx_rst_n, and its counters
 hold. A request raised in the first cycle after a reset ends is served once

@@ -307,6 +307,14 @@ follows from counting valid cycles. A disabled lane gives a zero word with its
 egress_mask and egress_ctrl bits at 0. egress_data, egress_ctrl and egress_mask
 are 0 when egress_valid is 0.
 
+egress_valid is high only while egress_aligned is high. The exception is the
+cycle after a core reset takes effect, in which a row that the reset cuts can
+show one more phase with egress_aligned already low.
+
+A row carries the lane enables (LANES_ENABLED) of the core cycle in which it
+starts, so a row that starts before a LANE_ENABLE write is acknowledged may
+carry either mask.
+
 Throughput
 ----------
 
@@ -451,6 +459,67 @@ counting:
 - during core reset.
 
 No event is lost that way, because a lane in reset raises none.
+
+Latencies
+~~~~~~~~~
+
+The Interface note gives the bounds below. We count each crossing at its
+600 ps bound, and a synchronizer's first stage at up to one cycle after the
+signal arrives, which covers a metastable first capture. Blocks are at most
+3 rx_clk cycles apart, and three blocks span at most 7.
+
+Lock outputs
+    The input register takes the word with a block's last bit at an rx_clk
+    edge. The gearbox registers the block at the next edge, the lock state
+    and the meta-frame lock loss flag change at the one after, and the
+    output flops at the third. serdes_lock and serdes_relock therefore
+    change 3 rx_clk cycles after the input register takes the word.
+
+Event counters
+    The event flag is registered with its block, 2 rx_clk cycles after the
+    input register takes the word, and the toggle moves with the next
+    block, at most 3 cycles later. In core_clk the toggle passes two
+    synchronizer stages, the change is registered as an event and the
+    counter counts it at the next edge, 600 ps and 4 core cycles. That is
+    at most 5 rx_clk cycles, 600 ps and 4 core_clk cycles, 10.2 ns. A CRC
+    error is registered two blocks after the diagnostic word, once the CRC
+    register holds the word and the comparison has been made, so its toggle
+    moves three blocks after it. That is 9 rx_clk cycles, 600 ps and 4
+    core_clk cycles, 15.2 ns.
+
+End of rx reset
+    The lane's reset synchronizer releases at the second rx_clk edge that
+    sees rx_rst_n high, and the minimum-length hold of the lane reset keeps
+    rx_reset high until the tenth edge, at which the gearbox still sees it.
+    The word that the input register takes at the tenth edge is therefore
+    the first that the gearbox counts. That edge comes more than 9 rx_clk
+    cycles and at most 10 rx_clk cycles and 600 ps after rx_rst_n rises.
+
+Register writes
+    The partition writes a register at the core_clk edge at which it raises
+    csr_ack. The value crosses in 600 ps and two rx_clk stages, so the
+    gearbox uses a new BIT_ORDER 3.1 ns after that edge. The MF_LENGTH
+    toggle takes one more edge to load the lane's length, 4.3 ns. A lane
+    that the write disables raises rx_reset one edge after its enable has
+    crossed, 4.3 ns, and its flops clear and serdes_lock falls one edge
+    later, 5.6 ns. A lane that the write enables leaves rx reset after the
+    8-edge hold and takes its first word 10 rx_clk cycles and 600 ps after
+    the edge, 13.0 ns. done rises two core cycles after csr_ack, and the
+    reg_clk side raises cfg_ack two reg_clk cycles after it catches done,
+    at least 11.6 ns after the edge. Every setting but an enable is
+    therefore in the lanes before cfg_ack rises, and an enabled lane can
+    start up to 1.4 ns after it.
+
+Reset values
+    A core reset returns the registers to their reset values at most
+    2.3 ns after core_rst_n falls. BIT_ORDER reaches the lanes 3.1 ns later,
+    and a lane that the reset enables leaves rx reset 13.0 ns later, both
+    well inside the 80 ns minimum. The lanes reload mf_length only when its
+    toggle moves. The reset returns the toggle to 0, which moves it if it
+    was 1, and it moves again at the fourth core_clk edge after core_rst_n
+    rises, at most 600 ps and 4 core cycles (3.9 ns) after the rise. Every
+    lane then holds 2048 at most 8.3 ns (7 rx_clk cycles) after core_rst_n
+    rises.
 
 Floorplan
 ---------
@@ -1008,19 +1077,41 @@ and what we decided.
   leave the counter at 1. A read in the cycle of an event returns the value
   before it.
 - **MF_LENGTH writes.** A write whose 32-bit data lies outside 128 to 8192
-  leaves the register unchanged. A new value takes effect at the next
-  position 0 of each lane.
+  leaves the register unchanged. Each lane takes a new value within 3
+  rx_clk cycles and 600 ps of the partition's write and uses it from its
+  next position 0 (see "Latencies").
   A core reset returns MF_LENGTH to 2048 and LANE_ENABLE to 0x3F, so lanes
   that ran at another length lose lock by the normal rules, and disabled
   lanes leave rx reset.
 - **Register port during resets.** A request that arrives while the core is
-  in reset waits and is served once after the reset ends. A request that
-  the core served just before a core reset, but whose acknowledge had not
-  yet crossed to reg_clk, is served again after the reset. The reset has
-  already returned every register to its reset value, so the repeated
-  access gives the same result as an access made after the reset. A
-  register reset drops a request that the core has not yet seen. The top
-  holds back partition requests while core_reset is high.
+  in reset waits and is served once after the reset ends. A core reset
+  clears done at most 2.3 ns after core_rst_n falls (see "Resets"), and the
+  reg_clk side sees done only at a reg_clk edge while it is high. If it
+  catches done, it raises cfg_ack two reg_clk cycles later, by the third
+  reg_clk edge after core_rst_n falls (12.9 ns), and a write so
+  acknowledged is undone by the reset. If it misses done, the request is
+  served again after the reset. The reset has already returned every
+  register to its reset value, so the repeated access gives the same
+  result as an access made after the reset. The core serves a request after
+  the reset at the fourth core_clk edge after core_rst_n rises at the
+  earliest and raises done at the fifth, more than 3.3 ns after the rise,
+  so cfg_ack rises more than 13.3 ns after it, at the third reg_clk edge
+  or later.
+- **Writes that meet a core reset.** The port samples cfg_req within one
+  reg_clk cycle of its rise and raises its request one cycle later. The
+  core then writes a top register 2.5 to 3.9 ns later and raises done with
+  it, or writes a partition register 4.2 to 5.6 ns later and raises done
+  1.7 ns after that. The reset clears done 0.8 to 2.3 ns after core_rst_n
+  falls. The reg_clk side catches done for certain if it was high for a
+  reg_clk cycle and 600 ps before the clear, and a write whose done would
+  rise at or after the clear is served only after the reset. For a
+  partition write, the slower case, the first holds when cfg_req rises
+  more than 22.1 ns (4.5 reg_clk cycles) before core_rst_n falls, and the
+  reset undoes the write. For a top write, the faster case, the second
+  holds when cfg_req rises less than 5.2 ns before it, or later, and the
+  register keeps the written value. Between the two, either outcome can
+  occur. A register reset drops a request that the core has not yet seen.
+  The top holds back partition requests while core_reset is high.
 - **Event counters across a lane reset.** The core-side copy of each event
   toggle follows without counting during a lane's rx reset, while it is
   disabled and during core reset (see "Event counters across a lane

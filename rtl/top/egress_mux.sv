@@ -59,7 +59,8 @@ module egress_mux
   // egress_valid takes no reset of its own. It follows the same pipeline as
   // the data, so the two fall together when a core reset cuts a row.
   // egress_aligned falls only once the last row started while aligned has
-  // left, so that no valid phase is seen with it low.
+  // left, so that no valid phase is seen with it low. A core reset is the
+  // exception, since it clears egress_aligned a cycle before egress_valid.
   assign aligned_next = aligned | start | (|started);
 
   always_ff @(posedge clk) begin

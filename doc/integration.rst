@@ -99,8 +99,9 @@ reset       domain    effect when applied alone (Interface, "Resets")           
 ==========  ========  ==================================================================  ===========
 rx_rst_n    rx_clk    every lane's rx side restarts and serdes_lock falls. The core       20 ns
                       side sees the lanes empty, and registers and counters hold.
-core_rst_n  core_clk  registers and counters return to reset, the deskew FIFOs flush      14 ns
-                      and the egress stops. The rx sides keep their lock.
+core_rst_n  core_clk  registers and counters return to reset, the deskew FIFOs flush      80 ns
+                      and the egress stops. The rx sides keep their lock. reg_clk must
+                      run during the reset.
 reg_rst_n   reg_clk   the register port's reg_clk side clears and cfg_ack falls           80 ns
 ==========  ========  ==================================================================  ===========
 

@@ -5,6 +5,7 @@ module ilkn_elastic_buffer
   input  logic        write_clk,     // gated lane clock
   input  logic        rx_clk,        // ungated lane clock, for the synchronizer
   input  logic        write_reset,   // crossing reset
+  input  logic        test_mode,     // holds the check off
   input  logic        write_valid,
   input  logic [65:0] write_entry,
   input  logic        read_clk,
@@ -77,15 +78,20 @@ module ilkn_elastic_buffer
     end
   end
 
-  // The checks wait for the first reset, because the state is arbitrary
-  // before it. The flop has no other load and leaves no cell in the netlist.
+  // CHECKS
+  // The check waits for a reset, because the state is arbitrary before the
+  // first one and after test mode, where the write side can outrun the read
+  // side. The flop has no other load and leaves no cell in the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge write_clk) begin
-    if (write_reset)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (write_reset)
       checks_armed <= 1'b1;
   end
 
-  no_overflow : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0 || checks_armed !== 1'b1) !(write_valid && full));
+  no_overflow : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
+    !(write_valid && full));
 
 endmodule

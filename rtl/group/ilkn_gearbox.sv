@@ -2,6 +2,7 @@
 module ilkn_gearbox (
   input  logic        clk,           // ungated lane clock
   input  logic        reset,
+  input  logic        test_mode,     // holds the check off
   input  logic [31:0] serdes_data,
   input  logic        bit_order,
   input  logic        slip,
@@ -87,16 +88,21 @@ module ilkn_gearbox (
       block_valid <= take;
   end
 
-  // A slip comes only in the cycle after a block, never with a take.
-  // The checks wait for the first reset, because the state is arbitrary
-  // before it. The flop has no other load and leaves no cell in the netlist.
+  // CHECKS
+  // A slip comes only in the cycle after a block, never with a take. The
+  // check waits for a reset, because the state is arbitrary before the first
+  // one and after test mode. The flop has no other load and leaves no cell in
+  // the netlist.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (test_mode)
+      checks_armed <= 1'b0;
+    else if (reset)
       checks_armed <= 1'b1;
   end
 
-  slip_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || checks_armed !== 1'b1) !(slip && take));
+  slip_apart : assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
+    !(slip && take));
 
 endmodule

@@ -102,6 +102,7 @@ module ilkn_lane
   ilkn_gearbox u_gearbox (
     .clk         (lane_clk),
     .reset       (rx_reset),
+    .test_mode   (test_mode),
     .serdes_data (serdes_data),
     .bit_order   (bit_order_rx),
     .slip        (slip),
@@ -183,6 +184,7 @@ module ilkn_lane
     .write_clk   (gated_clk),
     .rx_clk      (lane_clk),
     .write_reset (crossing_reset),
+    .test_mode   (test_mode),
     .write_valid (buffer_write),
     .write_entry (buffer_entry),
     .read_clk    (core_clk),

@@ -188,10 +188,13 @@ sync flags of every word in flops.
 - Hunting starts from reset, on an alignment error, when any enabled lane loses
   meta-frame lock and when the enable mask changes. It starts by flushing every
   enabled lane.
-- While hunting, each lane discards words until a sync word is at its head. A
-  lane whose FIFO fills behind a held sync word is flushed and hunts for the
-  next sync word. A write that finds the FIFO full while hunting flushes the
-  lane and the word is dropped.
+- While hunting, each lane discards words until a sync word is at its head.
+- While hunting, a lane shows a sync word at its head to the aligner for 129
+  to 160 core cycles at most (see "Hold limit"). It then flushes and hunts for
+  the next sync word.
+- While hunting, a word that finds the FIFO full flushes the lane and is
+  dropped. Behind a held sync word it is never a sync word, because the hold
+  limit ends long before the next one arrives.
 - While hunting, a lane that is enabled but not up is held flushed, so that a
   sync word passed on just before it lost lock cannot be held at its head.
 - When every enabled lane is up with a sync word at its head, the lanes are
@@ -295,6 +298,32 @@ flushes the lane, and while aligned it is an alignment error.
 The worst case is the earliest lane in phase 2 (lanes 16 to 23), whose slot
 is freed last. A testbench run with 28 blocks of skew and the earliest lane
 in phase 2 must align and run with no alignment error.
+
+Hold limit
+~~~~~~~~~~
+
+A held sync word is of use only until the latest lane's sync word of the
+same meta-frame reaches its own head. A meta-frame may pass no word but its
+sync word into the FIFO, because every position from 3 to L-2 may be a skip
+word, so the FIFO filling cannot bound that wait. A time limit does.
+
+The latest sync word reaches its head at most 28 blocks (72.8 ns) plus the
+spread of the hunting pipeline (gearbox 1,241 ps, elastic buffer
+synchronizer, one-in-two read rule and SRAM write slot 833 ps each, 3.7 ns
+in all) after the earliest, which is 76.5 ns or 92 core cycles. The aligner
+sees it a cycle later through the registered cluster flags. The next sync
+word of any lane comes at least one meta-frame of 128 blocks (332.6 ns, 399
+cycles) less that window after the held one, so at 307 cycles or later.
+
+The limit lies between the two. One counter in the aligner gives a tick every
+32 core cycles to all lanes, and each lane counts ticks in a 3-bit age while
+it hunts with a sync word at its head. At the fifth tick the lane stops
+showing the sync word, and in the next cycle it flushes. A sync word is
+therefore shown for 129 to 160 cycles (108 to 133 ns), 36 cycles or more
+beyond the window and 147 cycles or more before the next sync word. The
+lane stops showing it a cycle before the flush because the aligner decides
+on flags that are a cycle old. With a payload word at every position the
+FIFO fills first, about 97 cycles after the sync word.
 
 Egress
 ------
@@ -1007,9 +1036,10 @@ Findings
   lane_up falls, and hunting holds it. When the lanes relock it is taken as
   the head of a later meta-frame and the lanes align across meta-frames. A
   lane whose lane_up is low is therefore held flushed while hunting.
-- Flushing a lane that fills behind a held sync word only works while a
-  meta-frame, less the words in the skew window, carries more words than the
-  FIFO holds. At MF_LENGTH 128 this leaves room for about 61 extra skip words.
+- Flushing a lane only when it fills behind a held sync word works only
+  while a meta-frame, less the words in the skew window, carries more words
+  than the FIFO holds. The meta-frame table allows fewer, so a held sync word
+  is also flushed at the hold limit.
 - The full check against the undelayed read pointer lets a phase 2 write land
   on a slot before its read. With the delayed pointer the early lane needs one
   more slot, which the 32-word budget includes.
@@ -1033,7 +1063,11 @@ Not covered
 ~~~~~~~~~~~
 
 Enable changes, bit errors in sync words, skip words that differ between
-lanes, more than two lanes, reset, and the egress mask are left out. The
+lanes, more than two lanes, reset, and the egress mask are left out. The hold
+limit is left out too: the model bounds how often a lane's words arrive but
+not how seldom, while the limit rests on the fixed block rate, so the
+testbench covers it (few words a meta-frame, a stopped lane clock, lanes that
+lock a meta-frame apart). The
 pipeline model has no Rumur liveness check, because it ran past five minutes.
 Its progress check is the bounded wait after the last lane event.
 
@@ -1071,8 +1105,7 @@ and what we decided.
 - **Alignment events.** A lane that loses meta-frame lock, or an enable
   change, starts hunting without counting in ALIGN_ERRORS. A word written
   into a full FIFO while aligned is lost with the rest of that FIFO, which
-  the hunt flushes. While hunting, a word that meets a full FIFO behind a
-  held sync word flushes the FIFO and is then written into it.
+  the hunt flushes.
 - **Counter clear and event.** A clear and an event in the same core cycle
   leave the counter at 1. A read in the cycle of an event returns the value
   before it.

@@ -10,6 +10,8 @@ package ilkn_pkg;
   localparam int SRAMS = LANES / 2;
   localparam int FIFO_DEPTH = 32;                   // deskew words per lane
   localparam int FIFO_AW = 5;
+  localparam int HOLD_TICK_W = 5;                   // held sync word timer, a tick every 32 cycles
+  localparam int HOLD_STALE_TICKS = 5;              // ticks a held sync word stays visible
   localparam int EB_DEPTH = 4;                      // elastic buffer entries
   localparam int EB_PW = 3;                         // elastic buffer pointer width (Gray)
   localparam int WORD_W = 64;

@@ -20,6 +20,7 @@ module deskew_lane
   input  logic                flush,
   input  logic                advance,
   input  logic                start,
+  input  logic                hold_tick,      // a tick every 32 cycles
 
   output logic                write_request,
   output logic [FIFO_AW-1:0]  write_address,
@@ -52,6 +53,8 @@ module deskew_lane
   logic [PHASE+1:0]    member;
   logic                ctrl_stage;
   logic                ctrl_aligned;
+  logic                held_stale;
+  logic                held_expired;
 
   // STAGING
   logic attempt;
@@ -60,7 +63,9 @@ module deskew_lane
   logic overflow;
   logic held_flushed;
 
-  // A word that meets a flush is dropped with the rest of the FIFO.
+  // A word that meets a flush is dropped with the rest of the FIFO. A word
+  // that meets a full FIFO is dropped too. While hunting it is never a sync
+  // word, because a held sync word is flushed long before the next one comes.
   assign attempt = staged_valid & write_turn;
   assign held_flushed = hunting & ~up;
   assign accept = attempt & ~full & ~flush & ~held_flushed;
@@ -129,7 +134,7 @@ module deskew_lane
   // While hunting, a lane that is down is held flushed. A sync word passed on
   // just before the lane lost lock can otherwise arrive late, be held at the
   // head, and align with the other lanes' next meta-frame.
-  assign flush_lane = flush | held_flushed | (overflow & hunting);
+  assign flush_lane = flush | held_flushed | (overflow & hunting) | (held_expired & hunting);
   assign read_next = read_pointer + 1'b1;
 
   always_comb begin
@@ -229,7 +234,24 @@ module deskew_lane
 
   assign row_word = ~enabled | head_valid;
   assign row_data = ~enabled | head_is_data;
-  assign row_sync = ~enabled | head_is_sync;
+  assign row_sync = ~enabled | head_is_sync & ~held_stale;
+
+  // HELD SYNC WORD
+  // While hunting, a sync word stays at the head for at most the skew window
+  // and the pipeline spread, because a longer wait can only pair it with
+  // another meta-frame. The lane stops showing it a cycle before the flush,
+  // since the aligner decides on flags that are a cycle old.
+  logic [2:0] held_age;
+
+  assign held_stale = held_age >= 3'(HOLD_STALE_TICKS);
+  assign held_expired = held_age == 3'(HOLD_STALE_TICKS + 1);
+
+  always_ff @(posedge clk) begin
+    if (reset || !hunting || !head_is_sync || flush_lane)
+      held_age <= '0;
+    else if (hold_tick || held_stale)
+      held_age <= held_age + 1'b1;
+  end
 
   // PHASE DELAY
   // free_pointer is the read pointer as it was when the row now being read in
@@ -306,6 +328,20 @@ module deskew_lane
 
   behind_matches_fill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     advanced_last || advance_before || behind_valid == behind_stored);
+
+  sync_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
+    !(overflow && hunting && !flush && head_is_sync && staged_sync));
+
+  // A lane flushed by the hold limit was not counted in the decision of the
+  // same cycle, so the lanes are still hunting in the next one.
+  logic expired_before;
+
+  always_ff @(posedge clk) begin
+    expired_before <= held_expired & hunting;
+  end
+
+  expired_not_counted: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
+    !(expired_before && !hunting));
 
   single_advance: assert property (@(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || checks_armed !== 1'b1)
     !(lane_advance && (flush_lane || discard || advanced_last || advance_before || !head_valid)));

@@ -21,6 +21,7 @@ module deskew_pair
   input  logic                   flush,
   input  logic                   advance,
   input  logic                   start,
+  input  logic                   hold_tick,
 
   output logic [1:0]             row_word,
   output logic [1:0]             row_data,
@@ -61,6 +62,7 @@ module deskew_pair
     .flush         (flush),
     .advance       (advance),
     .start         (start),
+    .hold_tick     (hold_tick),
     .write_request (write_request[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
@@ -91,6 +93,7 @@ module deskew_pair
     .flush         (flush),
     .advance       (advance),
     .start         (start),
+    .hold_tick     (hold_tick),
     .write_request (write_request[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),

@@ -209,6 +209,7 @@ module ilkn_rx
   logic                         aligned;
   logic                         error_event;
   logic                         aligned_event;
+  logic                         hold_tick;
   logic [LANES-1:0]             row_word;
   logic [LANES-1:0]             row_data;
   logic [LANES-1:0]             row_sync;
@@ -253,6 +254,7 @@ module ilkn_rx
       .flush         (flush),
       .advance       (advance),
       .start         (start),
+      .hold_tick     (hold_tick),
       .row_word      (pair_row_word),
       .row_data      (pair_row_data),
       .row_sync      (pair_row_sync),
@@ -295,7 +297,8 @@ module ilkn_rx
     .start         (start),
     .aligned       (aligned),
     .error_event   (error_event),
-    .aligned_event (aligned_event)
+    .aligned_event (aligned_event),
+    .hold_tick     (hold_tick)
   );
 
   // EGRESS

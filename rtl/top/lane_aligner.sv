@@ -21,7 +21,8 @@ module lane_aligner
   output logic             start,
   output logic             aligned,
   output logic             error_event,
-  output logic             aligned_event
+  output logic             aligned_event,
+  output logic             hold_tick
 );
 
   localparam int CLUSTERS = 3;
@@ -119,6 +120,19 @@ module lane_aligner
   end
 
   assign hunting = ~aligned;
+
+  // HOLD TIMER
+  logic [HOLD_TICK_W-1:0] hold_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= '0;
+      hold_tick <= 1'b0;
+    end else begin
+      hold_count <= hold_count + 1'b1;
+      hold_tick <= &hold_count;
+    end
+  end
 
   // LANE STATUS
   always_ff @(posedge clk) begin

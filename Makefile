@@ -311,5 +311,13 @@ spare-table: $(GROUP_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 	  --partition-def $(GROUP_LAYOUT)/3_place.def --top-def $(TOP_LAYOUT)/3_place.def \
 	  --source "$(SPARE_SOURCE)" --out doc/spares.rst
 
+# LAYOUT PICTURE
+# The README's picture of the routed top by unit, with the spare cells
+# marked, drawn by the open-source layout viewer's Python module.
+.PHONY: layout-picture
+layout-picture: $(TOP_LAYOUT)/final.def $(TOP_GROUP_LEF)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_LAYOUT)/final.def doc/layout.png \
+	  $(foreach lef,$(LOGIC_LEFS) $(SRAM_LEF) $(TOP_GROUP_LEF),--lef $(lef)) --mark $(TOP_LAYOUT)/spares.txt
+
 # HAND-OFF
 include handoff.mk

@@ -760,16 +760,16 @@ on metal alone. Each group holds what the lane-loss change used most
 (24 flops, inverters and buffers, NOR, OR and AND-OR gates, and six delay
 cells for hold), one tie cell for the group's inputs, and nothing else:
 
-=============  =====  ==========================================================  ========
-group          cells  contents                                                    um2
-=============  =====  ==========================================================  ========
-partition      11     SDFHx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, 2 INVx1,  1.17
+=============  =====  ============================================================  ========
+group          cells  contents                                                      um2
+=============  =====  ============================================================  ========
+partition      11     SDFHx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, 2 INVx1,    1.17
                       BUFx2, HB1xp67, TIELOx1
-top            13     SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AO22x1,         1.37
+top            13     SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AO22x1,           1.37
                       2 INVx1, BUFx2, BUFx4, HB2xp67, TIELOx1
-top registers  14     the top group with a second SDFHx1                          1.74
-SerDes band    6      BUFx2, BUFx4, 2 INVx1, HB2xp67, TIELOx1                      0.38
-=============  =====  ==========================================================  ========
+top registers  14     the top group with a second SDFHx1                            1.74
+SerDes band    6      BUFx2, BUFx4, 2 INVx1, HB2xp67, TIELOx1                        0.38
+=============  =====  ============================================================  ========
 
 The library has no 2:1 mux, so AO22x1 with one of the inverters serves as
 one. The delay cells are those that hold repair uses at each level.
@@ -1367,3 +1367,27 @@ the lanes aligned. The place of the two alignment events is measured once
 at egress_aligned and repeats in every meta-frame. Saturation at 0xFFFF is
 run on BLOCK_ERRORS of group 0 only, in ``make bench-long``, because the
 count takes about 850 us of line time.
+
+Held sync words and test mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The egress scoreboard checks that every row holds words of one meta-frame.
+The first three cases below hold a sync word at a lane's head for longer
+than the skew allows ("Hold limit") and must align within two meta-frames
+of the last lane coming up, with ALIGN_ERRORS at 0. The fourth shifts in
+test mode while the lanes run. Each also runs alone outside sign-off
+(``+test=NAME``).
+
+=====================  =========  ===============================================================
+case                   run        stimulus
+=====================  =========  ===============================================================
+lock_order             review     payload at positions 3 to 21, lanes 12 to 23 24 blocks late, half
+                                  the lanes end training a meta-frame after the others
+enable_held_sync       review     payload at positions 3 to 6, lanes 12 to 23 28 x 67 - 1 bits late,
+                                  LANE_ENABLE of group 0 written 0x3E and then 0x3F
+clock_stop_held_sync   overflow   the earliest lane loses meta-frame lock on four bad sync words,
+                                  and the latest lane's rx_clk stops for three meta-frames once it
+                                  holds the next sync word
+shift_in_traffic       test_mode  test_mode and scan_en rise for 100 scan_clk cycles while the lanes
+                                  run aligned; no check may fire, and the lanes align after the resets
+=====================  =========  ===============================================================

@@ -11,15 +11,16 @@ notes give what the chip team needs to place, time and power the block
 without its RTL. Port meanings and registers are in the Interface note.
 
 Every layout figure below (outline, pin positions, clock trees, IR drop,
-slack) is from the layouts of release 2.0, judged by the partition's
-sign-off run 15 ("group 15") and the top's sign-off run 13 ("top 13") in
-the release build, and from the clock report and flat timing on them.
-runs/runs.rst lists both runs with their commits.
+slack) is from the layouts of commit cf12458, judged by the partition's
+sign-off run 16 ("group 16") and the top's sign-off run 14 ("top 14"),
+and from the clock report and flat timing on them. The partition's layout
+is the same as release 2.0's. runs/runs.rst lists both runs with their
+commits.
 
 Outline and pins
 ----------------
 
-In top 13 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
+In top 14 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
 x 90.72 um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3
 (x = 257.232 um) are placed upright (N), u_group_1 (x = 85.848 um) and
 u_group_2 (x = 171.384 um) mirrored (FN), so that their lanes for the middle SRAM
@@ -28,7 +29,7 @@ order of its six lane columns reverses: from west to east the lanes run 0
 to 5, 11 to 6, 17 to 12 and 18 to 23.
 
 ================  ==================================================  =====  ======  ==============================
-interface         ports                                               edge   layers  position in top 13 
+interface         ports                                               edge   layers  position in top 14 
 ================  ==================================================  =====  ======  ==============================
 SerDes lane L     rx_clk[L], serdes_data[32L+31:32L],                 south  M3      under lane L's own column,
                   serdes_lock[L], serdes_relock[L]                                    x 3.2 to 339.0 um over all lanes
@@ -60,19 +61,19 @@ Clocks
 
 All four clocks are asynchronous to each other. The 24 rx_clk come from one
 transmitter clock, so they share one rate over time and differ in phase.
-Tree figures are at SS, from the clock report on the release 2.0 layouts
+Tree figures are at SS, from the clock report on the layouts of cf12458
 (runs/handoff-clock-report.txt).
 
 =============  ==========  ================  ===================  =========================================
 clock          port        period            source               tree
 =============  ==========  ================  ===================  =========================================
-rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.3 to 8.0 ps from die pin to partition
+rx_clk_0..23   rx_clk[L]   1,241 ps          lane L's CDR,        5.3 to 7.9 ps from die pin to partition
                            (805.664 MHz,     each on its own      pin, then at most 189.5 ps insertion and
                            +/-100 ppm)                            50.7 ps skew inside
-core_clk       core_clk    833.3 ps          chip PLL             193.2 to 203.9 ps to the partition pins,
-                           (1.2 GHz)                              380.0 ps insertion and 75.9 ps skew over
+core_clk       core_clk    833.3 ps          chip PLL             200.8 to 211.7 ps to the partition pins,
+                           (1.2 GHz)                              387.9 ps insertion and 59.4 ps skew over
                                                                   the flops of both levels and the SRAMs
-reg_clk        reg_clk     5 ns              management           101.5 to 103.9 ps
+reg_clk        reg_clk     5 ns              management           101.1 to 102.7 ps
                                              subsystem
 scan_clk       scan_clk    10 ns             tester, shift mode   replaces every clock through the core_clk
                                              only                 mux and trunk
@@ -80,9 +81,9 @@ scan_clk       scan_clk    10 ns             tester, shift mode   replaces every
 
 The core_clk figures include the partition's own insertion of 171.5 to
 176.1 ps, which its timing models carry inside their arcs. The SRAM clock
-pins lead the top's registers by about 25 ps on purpose (304.2 to 344.9
-ps), since every SRAM input comes from a flop beside it and the SRAM asks
-50 ps of hold. Release 1.1 led by 40 ps and stood at 97.5 ps of skew.
+pins lead the top's registers on purpose (328.5 to 353.8 ps against 351.4
+to 371.6 ps), since every SRAM input comes from a flop beside it and the
+SRAM asks 50 ps of hold.
 
 Resets
 ------
@@ -124,7 +125,7 @@ SerDes launches and samples on its own divider. The egress, register port
 and scan budgets count from the mean clock arrival at the block's port
 registers. Inputs are driven by a BUFx4_ASAP7_75t_R and every output sees
 5 fF. Setup uncertainty is 25 ps on core_clk, 37.3 ps on rx_clk, 150 ps on
-reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 13
+reg_clk and 300 ps on scan_clk, hold uncertainty 8 ps, with 5% OCV. Top 14
 passes every slack, constraint and SDC check with these budgets.
 
 ==========================  ==================================================
@@ -143,9 +144,9 @@ rx_rst_n                    at most 350 ps to the partition pins, and 250 ps
                             inside the partition
 ==========================  ==================================================
 
-Top 13 meets every budget: its worst slack over all paths, ports included,
-is +36.5 ps setup at SS and +8.6 ps hold at FF in functional mode, and
-+4,456.1 ps setup and +9.4 ps hold in shift mode.
+Top 14 meets every budget: its worst slack over all paths, ports included,
+is +40.8 ps setup at SS and +8.9 ps hold at FF in functional mode, and
++4,465.6 ps setup and +9.0 ps hold in shift mode.
 
 The SDC files set the reference of the mean-arrival budgets with
 ``at_mean_arrival``, a procedure of the sign-off tool's SDC helper that
@@ -156,7 +157,7 @@ procedure by a reference of its own before it reads the files.
 Inside the top, each partition keeps the SerDes budgets above at its own
 pins and gives 300 ps of each core_clk cycle outside its other functional
 pins (the top's flop and up to 100 um of wire), and 4.5 ns outside in shift
-mode, with its lane outputs loaded at 13 fF. Group 15 met them with +92.6
+mode, with its lane outputs loaded at 13 fF. Group 16 met them with +92.6
 ps setup at SS and +6.9 ps hold at FF.
 
 Supply and IR drop
@@ -181,12 +182,12 @@ drops add.
 =========  =====  ================  =====
 level      limit  static IR drop    run
 =========  =====  ================  =====
-partition  0.5%   0.285%            group 15
-top        2.0%   1.517%            top 13, estimate
+partition  0.5%   0.285%            group 16
+top        2.0%   1.516%            top 14, estimate
 sum        2.5%   1.80%
 =========  =====  ================  =====
 
-The top's figure includes the partitions' power. Top 13 gives 105.7 mW for
+The top's figure includes the partitions' power. Top 14 gives 105.3 mW for
 the workload at TT, of which 4 x 11.9 mW are in the partitions.
 
 Partition timing models
@@ -203,9 +204,9 @@ The models leave out:
 - the shift-mode arcs of every pin other than scan_out. In shift mode
   scan_in, scan_en and the functional pins keep their functional arcs,
   so the partitions' shift paths are checked by flat timing of both
-  netlists. make flat-timing gave +38.0 ps setup at SS and +9.1 ps hold
-  at FF at the top, and +7.2 ps hold inside the partitions (FF, shift
-  mode), on the release 2.0 layouts.
+  netlists. make flat-timing gave +41.9 ps setup at SS and +8.9 ps hold
+  at FF at the top, and +6.4 ps hold inside the partitions (FF, shift
+  mode), on the layouts of cf12458.
 - power. The models carry no internal or leakage power.
 
 The chip's functional constraints must hold u_group_*/scan_out at 0, as
@@ -222,9 +223,9 @@ estimates:
 
 - the slack of every path into and out of the SRAMs at SS and FF, the
   read path to the egress in particular,
-- the SRAM clock pins' insertion in the clock report (304.2 to 344.9 ps at
+- the SRAM clock pins' insertion in the clock report (328.5 to 353.8 ps at
   SS),
-- the top's power (105.7 mW at TT) and its IR drop (1.517%).
+- the top's power (105.3 mW at TT) and its IR drop (1.516%).
 
 The SRAM has no layout, so it stays an empty cell in the top's GDS, and
 the chip must merge its own SRAM layout there.
@@ -258,6 +259,13 @@ with rx_rst_n asserted before core_rst_n is released, or the record can
 show a loss that never happened. Releases 1.2 and 1.3 are rebuilt from
 their own commits.
 
+Release 2.0's aligner can pair rows of different meta-frames, or never
+align, when lanes pass few words a meta-frame or a lane's clock stops while
+the lanes hunt. The layouts of cf12458 mend that with the same ports, pins
+and outline (runs/aligner-hold-limit.rst), and they are signed (group 16,
+top 14) but not yet released: no release run from a clean checkout has
+been made of them.
+
 Spare cells
 -----------
 
@@ -274,15 +282,15 @@ level          groups  cells  flops   cells of a group
 partition      26      286    26      SDFHx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, 2 INVx1,
 (each of 4)                           BUFx2, HB1xp67, TIELOx1; the flops of a lane's column on that
                                       lane's clock, two at the register block on core_clk
-top            55      644    50      strip groups: SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,
+top            56      657    51      strip groups: SDFHx1, NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1,
                                       AO22x1, 2 INVx1, BUFx2, BUFx4, HB2xp67, TIELOx1; six groups at
-                                      the registers with a second SDFHx1; ten SerDes band groups with
+                                      the registers with a second SDFHx1; 11 SerDes band groups with
                                       BUFx2, BUFx4, 2 INVx1, HB2xp67, TIELOx1 and no flop
 =============  ======  =====  ======  ============================================================
 
 Every placed standard cell lies within 13.3 um of a group centre in the
-partition and within 18.0 um at the top, the SerDes port buffers within
-15.7 um (the floorplan check on the routed layouts). The library has no
+partition and within 17.6 um at the top, the SerDes port buffers within
+15.6 um (the floorplan check on the routed layouts). The library has no
 2:1 mux: AO22x1 with one of the group's inverters serves as one.
 
 A change that uses spare cells:
@@ -321,7 +329,7 @@ ilkn_rx/ilkn_rx.{func,shift}.sdc         top constraints by mode
 ilkn_rx/scan_chains.txt                  top scan chains, order and inversion
 ilkn_rx/spares.txt                       top spare cells: name, cell, place, group, flop clock
 ilkn_lane_group/ilkn_lane_group.lef      partition abstract
-ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 13
+ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 14
 ilkn_lane_group/ilkn_lane_group.gds      partition GDS
 ilkn_lane_group/ilkn_lane_group.v        partition netlist
 ilkn_lane_group/ilkn_lane_group.pg.v     the same with VDD and VSS, fill, decap and tap cells included
@@ -346,7 +354,7 @@ Open items
 ----------
 
 signoff/pending lists the requirements' targets that the block does not yet
-meet, each with its figure, and is the reference. For release 2.0 it is
-empty. The core_clk skew stands 24.1 ps inside its cap at SS, which leaves
+meet, each with its figure, and is the reference. For this build it is
+empty. The core_clk skew stands 40.6 ps inside its cap at SS, which leaves
 the chip room to move the block's clock entry. The SerDes bit order above
 still waits on the SerDes owner.

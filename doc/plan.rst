@@ -631,6 +631,15 @@ checks of deskew_lane, deskew_pair and lane_aligner now hold off in test
 mode and wait for a reset after it, as they already waited for the first
 reset. Synthesis gives the same netlist before and after the change.
 
+Two RTL changes came after release 2.0, each with tests that failed before
+it. a41d6db gives the partition's checks in the elastic buffer and the
+gearbox the same test-mode gate, after a scan shift while the lanes ran
+stopped the simulation (the partition's netlist is unchanged). 284ea53
+adds the hold limit on a held sync word ("Hold limit"), after lanes that
+pass few words a meta-frame, or whose clock stops, aligned rows of two or
+three meta-frames or never aligned. Both levels were laid out again from
+RTL (runs/aligner-hold-limit.rst).
+
 A half-word interface between the partitions and the top,
 which would have halved the lane wires across the strip, was tried for the
 2.5:1 outline and not adopted: it left the worst cut through an SRAM at
@@ -645,18 +654,18 @@ Cell counts
 
 The requirements plan about 28,000 cells a partition and 15,000 at the top,
 127,000 in all. Placed cells after the clock tree, hold repair and port
-buffers, taps and fill apart, are:
+buffers, with taps, fill and spare cells apart, are (group 16 and top 14):
 
 =========  =========  ========  =================================================
 level      planned    placed    reason for the difference
 =========  =========  ========  =================================================
-partition  28,000     24,346    the lane pipeline maps to fewer, larger cells
+partition  28,000     24,360    the lane pipeline maps to fewer, larger cells
                                 than estimated; 5,896 of them are flops
-top        29,000     27,965    synthesis gives 21,276 cells: every deskew word's
+top        29,000     29,517    synthesis gives 21,862 cells: every deskew word's
                                 flags, the staging words and the SRAM inputs are
-                                flops with enables (5,886 flops); the layout adds
-                                6,669 buffers and delay cells
-total      141,000    125,349   four partitions and the top
+                                flops with enables (5,989 flops); the layout adds
+                                7,655 buffers and delay cells
+total      141,000    126,957   four partitions and the top
 =========  =========  ========  =================================================
 
 The top was first planned at 15,000 cells and is now planned at about
@@ -887,8 +896,10 @@ it and the SRAM view asks 50 ps of hold, so the lead saves most of the
 delay cells those inputs took on the register tree. It stays inside the
 skew cap, which counts the SRAM clock pins with the partitions' latest
 registers. Releases 1.1 to 1.3 led by 40 ps; with the spare cells that
-left 105.1 ps of skew, and 25 ps brings it to 75.9 ps at SS for about 900
-more hold cells (runs/base-2.0.rst).
+left 105.1 ps of skew, and 25 ps brought it to 75.9 ps at SS in release
+2.0 for about 900 more hold cells (runs/base-2.0.rst). The current layout
+has 59.4 ps, with the SRAM clock pins about 18 ps ahead of the top's
+registers (runs/aligner-hold-limit.rst).
 The flag, pointer and read-enable flops of the alignment decision loop hang
 from one local branch at cluster 2 and its extensions to clusters 1 and 3,
 balanced to about 20 ps among themselves (see "Timing budgets").

@@ -634,7 +634,7 @@ reset. Synthesis gives the same netlist before and after the change.
 Two RTL changes came after release 2.0, each with tests that failed before
 it. a41d6db gives the partition's checks in the elastic buffer and the
 gearbox the same test-mode gate, after a scan shift while the lanes ran
-stopped the simulation (the partition's netlist is unchanged). 284ea53
+stopped the simulation (the partition's netlist is unchanged). 25fac2c
 adds the hold limit on a held sync word ("Hold limit"), after lanes that
 pass few words a meta-frame, or whose clock stops, aligned rows of two or
 three meta-frames or never aligned. Both levels were laid out again from

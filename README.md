@@ -79,7 +79,7 @@ timing.
 Changes after the freeze (doc/plan.rst, "Freeze"): e370bb4 folds the
 lane-loss registers into the RTL and the bench, b9f9871 and a41d6db hold
 the simulation checks of both levels off in test mode until the next
-reset, and 284ea53 adds the hold limit on a held sync word while the
+reset, and 25fac2c adds the hold limit on a held sync word while the
 aligner hunts. Each came with a test that failed before it
 (runs/aligner-hold-limit.rst for the last two). Synthesis gives the
 partition the same netlist before and after a41d6db.

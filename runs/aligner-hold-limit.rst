@@ -175,3 +175,12 @@ What failed or went unchecked
   and CRC_ERRORS event that the stopped lane counts.
 - No clean-checkout release build and no ``signoff run --release`` were
   made of this layout.
+- The review run at MF_LENGTH 8192 (``make bench-long``) was run once with
+  the new cases in the simulator of tools/README.rst and passed in about
+  a minute; it was not run in Verilator.
+- .ci/run from a clean clone passed in 31 min, over its 20 min aim. The
+  sign-off bench check alone took 1,204 s there, most of it compiling the
+  bench's test sequence, which Verilator puts into one function of about
+  440,000 lines, once for each model that the bench, coverage and mutant
+  checks of both levels build. Keeping the test tasks out of that
+  function is the next step; it was not tried.

@@ -96,6 +96,8 @@ group sign-off 15, release    63a6bba    routed, GDS      +92.6      0          
 top sign-off 13, release      63a6bba    routed, GDS      +36.5      0          +8.6        0         0      4,411   SIGNOFF PASS; --release PASS
 top flow, hold limit          25fac2c    routed, GDS      +40.1      0          +8.9        0         n/a    4,414   flow; skew 59.4 ps SS; 862 setup cells
 flat timing, both levels      25fac2c    routed           +41.9      0          +6.4        n/a       n/a    n/a     hold limit top, same partition
+top sign-off, timing, logic   25fac2c    routed, GDS      +40.8      0          +8.9        0         n/a    4,414   PARTIAL: 13 passed before the bench
+top sign-off, layout, decks   25fac2c    routed, GDS      n/a        n/a        n/a         0         0      4,414   PARTIAL: all passed; IR without partitions
 group sign-off 16 (recorded)  cf12458    routed, GDS      +92.6      0          +6.9        0         0      4,301   SIGNOFF PASS; new bench cases
 top sign-off 14 (recorded)    cf12458    routed, GDS      +40.8      0          +8.9        0         0      4,414   SIGNOFF PASS; hold limit
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================

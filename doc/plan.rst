@@ -330,11 +330,11 @@ Egress
 
 A row is one word of every lane and leaves in three consecutive cycles with
 egress_valid high: lanes 0 to 7 in phase 0, 8 to 15 in phase 1 and 16 to 23 in
-phase 2, lane 8p + j in word slot j. A row that has started always completes.
-The first valid cycle after egress_aligned rises is phase 0, so the phase
-follows from counting valid cycles. A disabled lane gives a zero word with its
-egress_mask and egress_ctrl bits at 0. egress_data, egress_ctrl and egress_mask
-are 0 when egress_valid is 0.
+phase 2, lane 8p + j in word slot j. A row that has started always completes,
+unless a core reset cuts it. The first valid cycle after egress_aligned rises
+is phase 0, so the phase follows from counting valid cycles. A disabled lane
+gives a zero word with its egress_mask and egress_ctrl bits at 0. egress_data,
+egress_ctrl and egress_mask are 0 when egress_valid is 0.
 
 egress_valid is high only while egress_aligned is high. The exception is the
 cycle after a core reset takes effect, in which a row that the reset cuts can
@@ -1109,10 +1109,10 @@ and what we decided.
   longer matches the loaded state) and a CRC error, and two corrupted fields
   in a row lose lock.
 - **Egress phase rule.** A row starts at most once in three cycles and
-  always completes. The first valid cycle after egress_aligned rises is
-  phase 0, so the phase follows from counting valid cycles. Sync rows are
-  dropped in any cycle. The latency from the lanes to the egress is not
-  specified and a testbench must not depend on it.
+  always completes, unless a core reset cuts it. The first valid cycle after
+  egress_aligned rises is phase 0, so the phase follows from counting valid
+  cycles. Sync rows are dropped in any cycle. The latency from the lanes to
+  the egress is not specified and a testbench must not depend on it.
 - **Alignment events.** A lane that loses meta-frame lock, or an enable
   change, starts hunting without counting in ALIGN_ERRORS. A word written
   into a full FIFO while aligned is lost with the rest of that FIFO, which

@@ -211,21 +211,12 @@ bench: $(BENCH_DIR)/obj/Vilkn_rx_tb
 	  printf "%-20s %s\n" $$run "$$(grep -E '^BENCH (PASS|FAIL)|^FIGURE' $(BENCH_DIR)/logs/$$run.log | tail -2 | tr '\n' ' ')"; \
 	done
 
-# The first file of the model's root class holds the bench's long test
-# function, which takes most of an hour to compile with optimization. It is
-# compiled at -O0 and without the precompiled header, the rest at -O1.
-BENCH_MODEL := $(BENCH_DIR)/obj/Vilkn_rx_tb.mk
-BENCH_LONG := Vilkn_rx_tb___024root__0
-
 $(BENCH_DIR)/obj/Vilkn_rx_tb: $(RTL_FILES) views/fakeregfile_64x64.sv tb/sim/asap7_cells.sv $(shell cat tb/bench.f)
 	rm -rf $(@D) && mkdir -p $(@D)
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
 	  --top-module ilkn_rx_tb -Mdir $(@D) \
 	  tb/sim/asap7_cells.sv views/fakeregfile_64x64.sv $(RTL_FILES) $(shell cat tb/bench.f) > $(BENCH_DIR)/build.log 2>&1
-	$(MAKE) -s -C $(@D) -f $(notdir $(BENCH_MODEL)) OPT_FAST=-O1 Vilkn_rx_tb__pch.h.fast.gch >> $(BENCH_DIR)/build.log 2>&1
-	$(MAKE) -s -C $(@D) -f $(notdir $(BENCH_MODEL)) OPT_FAST=-O0 'VK_PCH_I_FAST=-include Vilkn_rx_tb__pch.h' \
-	  $(BENCH_LONG).o >> $(BENCH_DIR)/build.log 2>&1
-	$(MAKE) -s -C $(@D) -f $(notdir $(BENCH_MODEL)) -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(@D) -f Vilkn_rx_tb.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
 
 include tb/long.mk
 

@@ -100,6 +100,8 @@ top sign-off, timing, logic   25fac2c    routed, GDS      +40.8      0          
 top sign-off, layout, decks   25fac2c    routed, GDS      n/a        n/a        n/a         0         0      4,414   PARTIAL: all passed; IR without partitions
 group sign-off 16 (recorded)  cf12458    routed, GDS      +92.6      0          +6.9        0         0      4,301   SIGNOFF PASS; new bench cases
 top sign-off 14 (recorded)    cf12458    routed, GDS      +40.8      0          +8.9        0         0      4,414   SIGNOFF PASS; hold limit
+group sign-off 17, release    11a41bc    routed, GDS      +92.6      0          +6.9        0         0      4,301   SIGNOFF PASS; --release PASS
+top sign-off 15, release      11a41bc    routed, GDS      +40.8      0          +8.9        0         0      4,414   SIGNOFF PASS; --release PASS
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the

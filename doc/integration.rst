@@ -11,16 +11,16 @@ notes give what the chip team needs to place, time and power the block
 without its RTL. Port meanings and registers are in the Interface note.
 
 Every layout figure below (outline, pin positions, clock trees, IR drop,
-slack) is from the layouts of commit cf12458, judged by the partition's
-sign-off run 16 ("group 16") and the top's sign-off run 14 ("top 14"),
-and from the clock report and flat timing on them. The partition's layout
-is the same as release 2.0's. runs/runs.rst lists both runs with their
-commits.
+slack) is from the layouts of release 3.0, judged by the partition's
+sign-off run 17 ("group 17") and the top's sign-off run 15 ("top 15") of
+its ``make signoff``, and from the clock report and flat timing on them.
+The partition's layout is the same as release 2.0's. runs/runs.rst lists
+both runs with their commits.
 
 Outline and pins
 ----------------
 
-In top 14 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
+In top 15 the die is 342.792 x 136.89 um (2.5:1) and each partition 85.536
 x 90.72 um, 3.24 um above the south edge. u_group_0 (x = 0) and u_group_3
 (x = 257.232 um) are placed upright (N), u_group_1 (x = 85.848 um) and
 u_group_2 (x = 171.384 um) mirrored (FN), so that their lanes for the middle SRAM
@@ -29,7 +29,7 @@ order of its six lane columns reverses: from west to east the lanes run 0
 to 5, 11 to 6, 17 to 12 and 18 to 23.
 
 ================  ==================================================  =====  ======  ==============================
-interface         ports                                               edge   layers  position in top 14 
+interface         ports                                               edge   layers  position in top 15 
 ================  ==================================================  =====  ======  ==============================
 SerDes lane L     rx_clk[L], serdes_data[32L+31:32L],                 south  M3      under lane L's own column,
                   serdes_lock[L], serdes_relock[L]                                    x 3.2 to 339.0 um over all lanes
@@ -61,7 +61,7 @@ Clocks
 
 All four clocks are asynchronous to each other. The 24 rx_clk come from one
 transmitter clock, so they share one rate over time and differ in phase.
-Tree figures are at SS, from the clock report on the layouts of cf12458
+Tree figures are at SS, from the clock report on the layouts of release 3.0
 (runs/handoff-clock-report.txt).
 
 =============  ==========  ================  ===================  =========================================
@@ -182,8 +182,8 @@ drops add.
 =========  =====  ================  =====
 level      limit  static IR drop    run
 =========  =====  ================  =====
-partition  0.5%   0.285%            group 16
-top        2.0%   1.516%            top 14, estimate
+partition  0.5%   0.285%            group 17
+top        2.0%   1.516%            top 15, estimate
 sum        2.5%   1.80%
 =========  =====  ================  =====
 
@@ -206,7 +206,7 @@ The models leave out:
   so the partitions' shift paths are checked by flat timing of both
   netlists. make flat-timing gave +41.9 ps setup at SS and +8.9 ps hold
   at FF at the top, and +6.4 ps hold inside the partitions (FF, shift
-  mode), on the layouts of cf12458.
+  mode), on the layouts of release 3.0.
 - power. The models carry no internal or leakage power.
 
 The chip's functional constraints must hold u_group_*/scan_out at 0, as
@@ -250,6 +250,8 @@ release           commit     content
 1.3               5bef90d    the same ECO routed again on held wiring
 2.0               63a6bba    the lane-loss registers in the RTL, spare cells in both levels,
                              both levels rebuilt and signed
+3.0               11a41bc    the hold limit on a held sync word in the aligner, the top
+                             rebuilt and signed, the partition as in release 2.0
 ================  =========  ==============================================================
 
 Release 2.0 has the ports, pins, outline and placement of the partitions of
@@ -261,10 +263,11 @@ their own commits.
 
 Release 2.0's aligner can pair rows of different meta-frames, or never
 align, when lanes pass few words a meta-frame or a lane's clock stops while
-the lanes hunt. The layouts of cf12458 mend that with the same ports, pins
-and outline (runs/aligner-hold-limit.rst), and they are signed (group 16,
-top 14) but not yet released: no release run from a clean checkout has
-been made of them.
+the lanes hunt. Release 3.0 mends that with the same ports, pins, outline
+and partition (runs/aligner-hold-limit.rst, runs/release-3.0.rst), and
+replaces release 2.0 in the chip. Its partition netlist, DEF and GDS are
+release 2.0's, byte for byte; the top's netlist, GDS, parasitics and spare
+list are new.
 
 Spare cells
 -----------
@@ -329,7 +332,7 @@ ilkn_rx/ilkn_rx.{func,shift}.sdc         top constraints by mode
 ilkn_rx/scan_chains.txt                  top scan chains, order and inversion
 ilkn_rx/spares.txt                       top spare cells: name, cell, place, group, flop clock
 ilkn_lane_group/ilkn_lane_group.lef      partition abstract
-ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 14
+ilkn_lane_group/ilkn_lane_group_*.lib    partition timing models at SS, TT and FF, as signed in top 15
 ilkn_lane_group/ilkn_lane_group.gds      partition GDS
 ilkn_lane_group/ilkn_lane_group.v        partition netlist
 ilkn_lane_group/ilkn_lane_group.pg.v     the same with VDD and VSS, fill, decap and tap cells included

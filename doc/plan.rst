@@ -654,7 +654,8 @@ Cell counts
 
 The requirements plan about 28,000 cells a partition and 15,000 at the top,
 127,000 in all. Placed cells after the clock tree, hold repair and port
-buffers, with taps, fill and spare cells apart, are (group 16 and top 14):
+buffers, with taps, fill and spare cells apart, are (release 3.0, group 17
+and top 15):
 
 =========  =========  ========  =================================================
 level      planned    placed    reason for the difference

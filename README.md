@@ -8,63 +8,63 @@ elastic buffer into the 1.2 GHz core clock. Four hardened partitions
 top (`ilkn_rx`) deskews the lanes in twelve SRAM FIFOs, aligns them on the
 sync word and sends the stream north as 8 words of 64 bits per valid cycle.
 
-![Top placement by unit, spare cells marked, from the final DEF of the build at cf12458](doc/layout.png)
+![Top placement by unit, spare cells marked, from the final DEF of release 3.0](doc/layout.png)
 
-**Status: both levels are laid out again from RTL at cf12458 and have
-SIGNOFF PASS (runs "group 16" and "top 14"), with the own checks passing
-on the same layouts. The aligner now limits how long a lane shows a held
-sync word while hunting, the partition's simulation checks hold off in
-test mode, and the constraints name the three qualified lane crossings
-(runs/aligner-hold-limit.rst).** The figures below come from those runs
-in the development build of cf12458; the commits after it change
-documents, records and the picture's make target only. Release 2.0
-(63a6bba, runs/release-2.0.rst) is the last release; it carries the faults
-that this build mends, and no release run (`signoff run --release` from a
-clean checkout) has been made of this build. Release 1.1 is cde262c,
-release 1.3 (the lane-loss ECO on held wiring) is 5bef90d and release 1.0
-was 313766c; each is rebuilt from its own commit.
+**Status: release 3.0 is signed off. `make signoff` from a clean checkout
+of 11a41bc gave SIGNOFF PASS at both levels (runs "group 17" and "top
+15"), the own checks passed on the same layouts, and `signoff run
+--release` passed on both (runs/release-3.0.rst).** Release 3.0 replaces
+release 2.0 (63a6bba) as the tapeout base: the aligner limits how long a
+lane shows a held sync word while hunting, the partition's simulation
+checks hold off in test mode, and the constraints name the three qualified
+lane crossings (runs/aligner-hold-limit.rst), with release 2.0's ports,
+pins, outline and partition. Its layouts are byte for byte those of the
+development build at cf12458 (group 16, top 14). Commits after 11a41bc
+change documents and records only. Release 1.3 (the lane-loss ECO on
+held wiring) is 5bef90d, release 1.1 cde262c and release 1.0 313766c;
+each release is rebuilt from its own commit.
 
 ## Targets and results
 
-"partition" and "top" are the sign-off runs group 16 and top 14 and the
-own checks (make own-checks) on the layouts of cf12458; "release 2.0" is
-group 15 and top 13 on the layouts of 63a6bba. The partition's layout is
-the same as release 2.0's, so only its bench figures could move.
+"partition" and "top" are release 3.0's sign-off runs group 17 and top 15
+and the own checks (make own-checks) of the same `make signoff`; "release
+2.0" is group 15 and top 13 on the layouts of 63a6bba. The partition's
+layout is the same as release 2.0's, so only its bench figures could move.
 
 | target | bar | partition | top | release 2.0 (top unless named) | run |
 |---|---|---|---|---|---|
-| setup slack, func, SS / TT / FF | >= 0 | +92.6 / +229.3 / +291.5 ps | +40.8 / +167.0 / +198.3 ps | +36.5 / +224.5 / +240.7 ps | group 16, top 14 |
-| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.5 / +6.9 ps | +28.2 / +17.5 / +8.9 ps | +29.4 / +13.9 / +8.6 ps | group 16, top 14 |
-| shift mode, setup SS / hold FF | >= 0 | +4,572.8 / +10.0 ps | +4,465.6 / +9.0 ps | +4,456.1 / +9.4 ps | group 16, top 14 |
+| setup slack, func, SS / TT / FF | >= 0 | +92.6 / +229.3 / +291.5 ps | +40.8 / +167.0 / +198.3 ps | +36.5 / +224.5 / +240.7 ps | group 17, top 15 |
+| hold slack, func, SS / TT / FF | >= 0 | +27.0 / +17.5 / +6.9 ps | +28.2 / +17.5 / +8.9 ps | +29.4 / +13.9 / +8.6 ps | group 17, top 15 |
+| shift mode, setup SS / hold FF | >= 0 | +4,572.8 / +10.0 ps | +4,465.6 / +9.0 ps | +4,456.1 / +9.4 ps | group 17, top 15 |
 | flat timing, both levels linked, setup SS / hold FF | >= 0 | +86.2 / +6.4 ps inside the partitions (hold in shift mode) | +41.9 / +8.9 ps | +38.0 / +9.1 ps; partitions +87.7 / +7.2 ps | own |
-| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | sdc check passes | group 16, top 14 |
+| setup uncertainty 3%, hold 8 ps, 5% OCV | in the SDC | sdc check passes | sdc check passes | sdc check passes | group 17, top 15 |
 | core_clk insertion / skew, top and partitions | <= 595 / 100 ps (target 95) | 173.5 ps mean inside (SS) | 387.9 / 59.4 ps (SS), 224.9 / 50.4 ps (FF) | 380.0 / 75.9 ps (SS), 222.8 / 60.4 ps (FF) | own |
 | rx_clk insertion from the pin / skew, worst lane | <= 350 / 80 ps | 189.5 / 50.7 ps (SS) | n/a | partition: the same | own |
 | Gray buses: spread / delay to first stage, worst | <= 250 / 600 ps | 30.9 / 197.3 ps (SS) | n/a | partition: the same | own |
-| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | the same | group 16, top 14 |
+| die area (outline goal) | <= 7,800 / 47,000 um2 | 7,759.8 (85.536 x 90.72 um) | 46,924.8 (342.792 x 136.89 um) | the same | group 17, top 15 |
 | utilization after routing, spares in | 58% / 52% | 57.3% (56.0% placed) | 46.0% (43.5% placed) | partition the same, top 46.0% | own |
 | plain channels | <= 12 um | n/a | 11.88 um widest | 11.88 um | own |
 | spare cells: count, area, farthest cell | plan | 286, 30.3 um2, 13.3 um (<= 15) | 657, 68.0 um2, 17.6 um (<= 20); SerDes band 15.6 um | 644, 66.7 um2, 18.0 um | own |
-| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | the same | group 16, top 14 |
-| static IR drop | 0.5% / 2.0% | 0.285% | 1.516% (SRAMs' typical view: estimate) | 1.517% | group 16, top 14 |
-| power, workload at TT | plan 80-120 mW | 11.9 mW | 105.3 mW with the partitions (estimate) | 105.7 mW | group 16, top 14 |
-| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | the same | group 16, top 14 |
+| routing layers | M1-M5 / M1-M7, power M8-M9 | M2-M5 | M1-M7, power M8-M9 | the same | group 17, top 15 |
+| static IR drop | 0.5% / 2.0% | 0.285% | 1.516% (SRAMs' typical view: estimate) | 1.517% | group 17, top 15 |
+| power, workload at TT | plan 80-120 mW | 11.9 mW | 105.3 mW with the partitions (estimate) | 105.7 mW | group 17, top 15 |
+| DRC, LVS, router | clean | 0, pass, 0 | 0, pass, 0 | the same | group 17, top 15 |
 | scan chains shifted through | every chain | 12 of 12, 26 spare flops off the chains | 60 of 60, 51 spare flops off the chains | 60 of 60, 50 spare flops | own |
 | SLVT share | <= 35% | 0% (RVT and LVT only) | 0% | 0% | synthesis |
-| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | 100.000 | group 16, top 14 |
-| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | partition 90% / 90%, top 93% / 100% | group 16, top 14 |
+| line rate, sustained workload | >= 99.5% | 100.000 | 100.000 | 100.000 | group 17, top 15 |
+| mutants caught | 85% / 70% | 90% / 90% | 93% / 100% | partition 90% / 90%, top 93% / 100% | group 17, top 15 |
 
 Cells, taps and fill apart (the top's own cells; make repair-cells counts
 what the layout adds):
 
-| level | planned | this build | release 2.0 | run |
+| level | planned | release 3.0 | release 2.0 | run |
 |---|---|---|---|---|
-| partition, function and repair cells | 28,000 | 24,360 | 24,360 | group 16 |
+| partition, function and repair cells | 28,000 | 24,360 | 24,360 | group 17 |
 | partition, spare cells (not counted above) | plan: 250-350 | 286 | 286 | own |
-| top, function and repair cells | 29,000 | 29,517 | 30,245 | top 14 |
+| top, function and repair cells | 29,000 | 29,517 | 30,245 | top 15 |
 | top, hold limit in synthesis | n/a | 78 flops | none | synthesis |
 | top, spare cells (not counted above) | plan: about 600 | 657 | 644 | own |
-| whole block, function and repair cells | 141,000 | 126,957 | 127,685 | group 16, top 14 |
+| whole block, function and repair cells | 141,000 | 126,957 | 127,685 | group 17, top 15 |
 
 ## Open items and weaknesses
 
@@ -98,8 +98,11 @@ Noticed and left as they are:
   check asks.
 - Thin hold at FF: +6.9 ps in the partition alone and +6.4 ps inside the
   partitions in flat shift-mode timing (+7.2 ps under release 2.0's top).
-- The bench's twelve runs take about 128 s together, against the 40 s
-  that the sign-off command suggests for its gate and mutant runs.
+- The bench's twelve runs take 112 to 125 s together (simulated time,
+  mostly the registers run), against the 40 s that the sign-off command
+  suggests for its gate and mutant runs. The bench now builds in about two
+  minutes, and CI passed in 18.5 min from a clean clone with another build
+  on the machine, its mutant checks the longest part (runs/bench-build.rst).
 - The Murphi aligner model does not cover the hold limit, since it bounds
   how often words arrive but not how seldom; the bench covers it.
 - The Python framing model (model/framing.py) hands the meta-frame checker

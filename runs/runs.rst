@@ -102,6 +102,8 @@ group sign-off 16 (recorded)  cf12458    routed, GDS      +92.6      0          
 top sign-off 14 (recorded)    cf12458    routed, GDS      +40.8      0          +8.9        0         0      4,414   SIGNOFF PASS; hold limit
 group sign-off 17, release    11a41bc    routed, GDS      +92.6      0          +6.9        0         0      4,301   SIGNOFF PASS; --release PASS
 top sign-off 15, release      11a41bc    routed, GDS      +40.8      0          +8.9        0         0      4,414   SIGNOFF PASS; --release PASS
+group bench checks, CI set    11a41bc    bench, mutants   n/a        n/a        n/a         n/a       n/a    n/a     PARTIAL: 5 passed in 958 s
+top bench checks, CI set      11a41bc    bench, mutants   n/a        n/a        n/a         n/a       n/a    n/a     PARTIAL: 5 passed in 1,034 s
 ============================  =========  ===============  ==========  =========  ==========  ========  =====  ======  ==============================
 
 Records of the runs that decided something are in this folder, with the
